@@ -29,6 +29,17 @@ ci-function:
 ci-early: stitch
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/5_stitch.odb --out build/signoff-early
 
+# Whole sign-off run on the final layout, then the project's own checks
+# Every step runs even when one before it fails, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/savannah_ser
+signoff: finish views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	for check in check-targets scan-shift x-check ir-map; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
 # Reference model, sign-off's function checks, flow through placement, early sign-off, floorplan and scan targets
 test: model-test ci-function ci-early check-floorplan
 

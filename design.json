@@ -3,6 +3,7 @@
   "files": [
     "rtl/ser_sync.sv",
     "rtl/ser_clock_gate.sv",
+    "rtl/ser_gated_register.sv",
     "rtl/ser_ingress.sv",
     "rtl/ser_bucket_table.sv",
     "rtl/ser_match.sv",

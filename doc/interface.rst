@@ -171,7 +171,8 @@ is 1 from the request to the end of the drain.
 
 The time-out counts ``clk`` cycles from the first beat placed while the
 timer is stopped. The timer is stopped after reset, at every drain request
-and whenever no thread is resident. A value written below the running count
+and whenever no thread is resident, as counted one cycle after the transfer
+that takes or sends a thread. A value written below the running count
 starts a drain at once. When it reaches ``WINDOW_TIMEOUT`` a drain
 starts. A value of 0 disables it. For example, with ``WINDOW_TIMEOUT`` at
 1,000, a window whose beats stop arriving is drained 1,000 cycles after its
@@ -269,21 +270,21 @@ the transfer.
 AHB-Lite
 --------
 
-========== ===== ====== ===================================================
-Port       Dir   Width  Meaning
-========== ===== ====== ===================================================
-``hsel``   in    1      slave select
-``haddr``  in    12     byte address
-``htrans`` in    2      IDLE, BUSY, NONSEQ, SEQ
-``hwrite`` in    1      write
-``hsize``  in    3      transfer size; 2 (word) is the only legal value
-``hwdata`` in    32     write data, in the data phase
-``hready`` in    1      the previous transfer has ended on the bus
+============= === ===== ===================================================
+Port          Dir Width Meaning
+============= === ===== ===================================================
+``hsel``      in  1     slave select
+``haddr``     in  12    byte address
+``htrans``    in  2     IDLE, BUSY, NONSEQ, SEQ
+``hwrite``    in  1     write
+``hsize``     in  3     transfer size; 2 (word) is the only legal value
+``hwdata``    in  32    write data, in the data phase
+``hready``    in  1     the previous transfer has ended on the bus
 ``hreadyout`` out 1     this slave ends its transfer
-``hresp``  out   1      0 OKAY, 1 ERROR
-``hrdata`` out   32     read data, valid with ``hreadyout`` and OKAY
-``hresetn`` in   1      fabric reset, active low
-========== ===== ====== ===================================================
+``hresp``     out 1     0 OKAY, 1 ERROR
+``hrdata``    out 32    read data, valid with ``hreadyout`` and OKAY
+``hresetn``   in  1     fabric reset, active low
+============= === ===== ===================================================
 
 A transfer is taken in its address phase when ``hsel``, ``hready`` and
 ``htrans[1]`` are 1. Its data phase lasts until ``hreadyout`` is 1, which

@@ -25,6 +25,7 @@ flush       ``ser_flush``                         read scheduling, full warps, e
 egress      ``ser_egress``                        read data register, rotation, descriptor, output queue
 registers   ``ser_regs``, ``ser_ahb``             limits, counters and status; AHB-Lite on ``hclk``
 wrappers    ``ser_clock_gate``, ``ser_sync``      ICG and two-flop synchroniser
+wrappers    ``ser_gated_register``                wide register behind eight ICGs
 =========== ===================================== =================================
 
 Slot ``p`` of bucket ``b`` lives in bank ``p mod 8`` at word ``{b, p[4:3]}``.
@@ -210,12 +211,12 @@ served.
 Clocks and modes
 ----------------
 
-========= ========= =================== =========== ===================================
-Clock     Port      ``func``            ``shift``   Domain
-========= ========= =================== =========== ===================================
-``clk``   ``clk``   1.0 ns              10 ns       everything but the AHB bridge, banks included
-``hclk``  ``hclk``  2.5 ns, asynchronous 10 ns      AHB-Lite bridge
-========= ========= =================== =========== ===================================
+========= ========= ==================== =========== ===================================
+Clock     Port      ``func``             ``shift``   Domain
+========= ========= ==================== =========== ===================================
+``clk``   ``clk``   1.0 ns               10 ns       everything but the AHB bridge, banks included
+``hclk``  ``hclk``  2.5 ns, asynchronous 10 ns       AHB-Lite bridge
+========= ========= ==================== =========== ===================================
 
 The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en``
 held at 1). Setup uncertainty is 30 ps on ``clk`` and 75 ps on ``hclk``, and
@@ -279,5 +280,12 @@ Clock gates are ``ser_clock_gate`` instances around the kit's ICG, with
 egress read data register and output queue entries, and the counters. The
 ingress entries are gated rather than loaded through a multiplexer because
 their load enable comes from the match stage's ``beat_ready``, which depends
-on the assign stage's loop and arrives late. As a gate enable it drives two
+on the assign stage's loop and arrives late. As a gate enable it drives 16
 cells instead of the select of 1,364 flops.
+
+A gate's enable must arrive before the gate's own clock, which leads the
+clock at its registers by the gated subtree. The wide registers behind a
+late enable (the ingress entries, the egress queue entries and the egress
+head) therefore sit behind ``ser_gated_register``, which splits them into
+eight groups with a gate each, so that each gate drives a subtree of one or
+two buffers.

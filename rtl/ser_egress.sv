@@ -163,24 +163,20 @@ module ser_egress (
     assign incoming = {rotated, read_key, read_count, read_beat, read_last, read_kind};
 
     for (genvar index = 0; index < ENTRIES; index++) begin : gen_entry
-        logic                  entry_load;
-        logic                  entry_clock;
-        logic [ENTRY_BITS-1:0] stored;
+        logic entry_load;
 
         assign entry_load = push && write_pointer == index;
 
-        ser_clock_gate u_gate_entry (
+        ser_gated_register #(
+            .WIDTH  (ENTRY_BITS),
+            .GROUPS (8)
+        ) u_entry (
             .clk     (clk),
-            .enable  (entry_load),
             .scan_en (scan_en),
-            .gclk    (entry_clock)
+            .enable  (entry_load),
+            .d       (incoming),
+            .q       (entry[index])
         );
-
-        always_ff @(posedge entry_clock) begin
-            stored <= incoming;
-        end
-
-        assign entry[index] = stored;
     end
 
     // Head source
@@ -202,25 +198,30 @@ module ser_egress (
     end
 
     // Head register
-    logic       head_clock;
+    // out_ready reaches the enables of eight gates, each on a group of bits.
+    // out_last has a reset, so that it is known while out_valid is low.
+    localparam int HEAD_BITS = 512 + 16 + 32 + 2 + 6 + 2;
+
     logic [5:0] head_count;
     logic [1:0] head_kind;
 
-    ser_clock_gate u_gate_head (
+    ser_gated_register #(
+        .WIDTH  (HEAD_BITS),
+        .GROUPS (8)
+    ) u_head (
         .clk     (clk),
-        .enable  (head_load),
         .scan_en (scan_en),
-        .gclk    (head_clock)
+        .enable  (head_load),
+        .d       ({next_record, next_key, next_mask, next_beat, next_count, next_kind}),
+        .q       ({out_record, out_key, out_mask, out_beat, head_count, head_kind})
     );
 
-    always_ff @(posedge head_clock) begin
-        out_record <= next_record;
-        out_key <= next_key;
-        out_mask <= next_mask;
-        out_beat <= next_beat;
-        out_last <= next_last;
-        head_count <= next_count;
-        head_kind <= next_kind;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            out_last <= 1'b0;
+        end else if (head_load) begin
+            out_last <= next_last;
+        end
     end
 
     // Events

@@ -105,6 +105,7 @@ module ser_flush #(
     logic [15:0]                timer_count;
     logic                       timer_fire;
     logic [10:0]                resident;
+    logic [3:0]                 threads_out_q;
 
     // Next source
     logic                       pick_valid;
@@ -366,15 +367,20 @@ module ser_flush #(
     end
 
     // Window timer
+    // Threads sent are counted a cycle late, like threads taken, which keeps
+    // out_ready away from the resident count's adder. The timer then sees the
+    // last thread leave one cycle later.
     assign timer_fire = timer_running & (window_timeout != 16'd0) & (timer_count >= window_timeout);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             resident <= 11'd0;
+            threads_out_q <= 4'd0;
             timer_running <= 1'b0;
             timer_count <= 16'd0;
         end else begin
-            resident <= resident + {7'd0, ev_threads_in} - {7'd0, ev_threads_out};
+            resident <= resident + {7'd0, ev_threads_in} - {7'd0, threads_out_q};
+            threads_out_q <= ev_threads_out;
             if (drain_active | drain_start | (resident == 11'd0)) begin
                 timer_running <= 1'b0;
             end else if (!timer_running & beat_placed) begin

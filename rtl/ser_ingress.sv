@@ -2,7 +2,7 @@
 // entry catches a beat that arrives while the head is held, which lets
 // in_ready come from a flop. in_ready falls once the spare entry is in use,
 // and stays low while the unit is disabled or in reset. Both entries sit
-// behind clock gates, so beat_ready reaches two gate enables rather than
+// behind clock gates, so beat_ready reaches gate enables rather than
 // the select of every entry bit.
 module ser_ingress (
     input  logic         clk,
@@ -42,8 +42,6 @@ module ser_ingress (
     logic                 head_free;
     logic                 head_load;
     logic                 spare_load;
-    logic                 head_clock;
-    logic                 spare_clock;
     logic                 spare_valid_next;
     logic [7:0]           accepted_lanes;
 
@@ -76,27 +74,30 @@ module ser_ingress (
     end
 
     // Entries
-    ser_clock_gate u_gate_head (
+    // Each entry is split over eight clock gates, because beat_ready comes
+    // late from the assign stage and a gate on all 682 bits would need its
+    // enable a whole subtree earlier.
+    ser_gated_register #(
+        .WIDTH  (BEAT_BITS),
+        .GROUPS (8)
+    ) u_head (
         .clk     (clk),
+        .scan_en (scan_en),
         .enable  (head_load),
-        .scan_en (scan_en),
-        .gclk    (head_clock)
+        .d       (spare_valid ? spare_beat : in_beat),
+        .q       (head_beat)
     );
 
-    ser_clock_gate u_gate_spare (
+    ser_gated_register #(
+        .WIDTH  (BEAT_BITS),
+        .GROUPS (8)
+    ) u_spare (
         .clk     (clk),
-        .enable  (spare_load),
         .scan_en (scan_en),
-        .gclk    (spare_clock)
+        .enable  (spare_load),
+        .d       (in_beat),
+        .q       (spare_beat)
     );
-
-    always_ff @(posedge head_clock) begin
-        head_beat <= spare_valid ? spare_beat : in_beat;
-    end
-
-    always_ff @(posedge spare_clock) begin
-        spare_beat <= in_beat;
-    end
 
     // Thread count for the counters
     // The accepted lanes are registered before the count so that the input

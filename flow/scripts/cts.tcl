@@ -190,6 +190,118 @@ foreach bank $banks {
 }
 detailed_placement
 
+# Scan chains in clock-leaf order
+# Stitched by location, a chain crosses from one leaf net to another at nearly every flop, and each
+# crossing meets the skew between leaves with only a QN to SI wire. Each chain keeps its flops, which
+# are now taken one leaf at a time, leaves in the order in which the chain first reached them. A
+# synchroniser's second stage stays right after its first.
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+proc single_sink {net} {
+  set sinks [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  return [expr {$sinks == 1}]
+}
+# The flop whose SI a net reaches, directly or through repeaters, and the net at that SI
+proc scan_next {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list $net [$iterm getInst]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return [list "" ""]
+}
+set reordered 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  lassign [scan_next [[$block findBTerm "scan_in\[$chain\]"] getNet]] head flop
+  if {$flop eq ""} {
+    error "no scan flop behind scan_in\[$chain\]"
+  }
+  set members {}
+  while {$flop ne ""} {
+    lappend members $flop
+    lassign [scan_next [[$flop findITerm QN] getNet]] net flop
+  }
+  # Units of one flop, or a synchroniser's two stages, grouped by the leaf of their first flop
+  set leaf_order {}
+  set units [dict create]
+  set index 0
+  while {$index < [llength $members]} {
+    set flop [lindex $members $index]
+    set unit [list $flop]
+    if {[string match *stage1_q* [$flop getName]]} {
+      incr index
+      lappend unit [lindex $members $index]
+    }
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {![dict exists $units $leaf]} {
+      lappend leaf_order $leaf
+      dict set units $leaf {}
+    }
+    dict lappend units $leaf {*}$unit
+    incr index
+  }
+  set order {}
+  foreach leaf $leaf_order {
+    lappend order {*}[dict get $units $leaf]
+  }
+  if {[llength $order] != [llength $members]} {
+    error "chain $chain lost flops in reordering"
+  }
+
+  # Restitch, and move scan_out's feed, behind its port buffer, to the new last flop
+  set previous $head
+  foreach flop $order {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set sink $port
+  set driver [[$port getNet] getFirstOutput]
+  while {$driver ne "NULL" && [is_repeater [$driver getInst]] && [single_sink [$sink getNet]]} {
+    set sink [[$driver getInst] findITerm A]
+    set driver [[$sink getNet] getFirstOutput]
+  }
+  if {[$sink getNet] ne [[[lindex $members end] findITerm QN] getNet]} {
+    error "scan_out\[$chain\] is not fed by the last flop of its chain"
+  }
+  $sink disconnect
+  $sink connect $previous
+  incr reordered [llength $order]
+  puts [format "chain %d: %d flops on %d clock leaves" $chain [llength $order] [llength $leaf_order]]
+}
+puts "$reordered flops restitched in leaf order"
+
+# Repeaters that fed only the old scan order
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_repeater $inst] || [[$inst findITerm Y] getNet] eq "NULL"} continue
+    set net [[$inst findITerm Y] getNet]
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+
 # Clock wiring rule
 # Twice the width and spacing on M5 to M7, where the tree is routed.
 set widths {}
@@ -210,6 +322,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+repair_design
 report_clock_tree "tree"
 report_slack "tree"
 

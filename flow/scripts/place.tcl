@@ -32,6 +32,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 detailed_placement
+
+# Setup repair at the slow corner, then legalise what it changed
+# The 20 ps margin is what the clock tree's skew and the routed wires are expected to take.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 200 -verbose
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
