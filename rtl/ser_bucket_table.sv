@@ -1,11 +1,11 @@
 // Bucket table. It holds the bucket keys, each bucket's key register behind
-// its own clock gate, and prepares the empty list and the eviction victim from
-// the registered state of one cycle for use in the next. Both leave out the
-// buckets of the beats held by the assign stage, and the victim also those
-// that the match stage hit in the previous cycle. The match stage skips the
-// listed buckets that its beat hits and retries when it hits the victim, so
-// that no key compare feeds the prefix count or the search for the largest
-// count.
+// its own clock gate after a registered write, and prepares the empty list
+// and the eviction victim from the registered state of one cycle for use in
+// the next. Both leave out the buckets of the beats held by the assign stage,
+// and the victim also those that the match stage hit in the previous cycle.
+// The match stage skips the listed buckets that its beat hits and retries
+// when it hits the victim, so that no key compare feeds the prefix count or
+// the search for the largest count.
 module ser_bucket_table #(
     parameter int BUCKETS = 32
 ) (
@@ -52,21 +52,40 @@ module ser_bucket_table #(
     logic [BUCKETS-1:0]         largest_set;
 
     // Keys
+    // A key write is registered before it reaches the key register, because
+    // the write decision comes late from the match stage and a clock gate
+    // needs its enable well ahead of the edge. The registered write is
+    // passed through to the table's outputs, so every reader sees the new
+    // key in the cycle after the write as before.
     for (genvar b = 0; b < BUCKETS; b++) begin : g_key
+        logic        write_q;
+        logic [15:0] write_key_q;
         logic [15:0] key_q;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                write_q <= 1'b0;
+            end else begin
+                write_q <= key_write[b];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            write_key_q <= key_write_data[b*16 +: 16];
+        end
 
         ser_clock_gate u_gate (
             .clk     (clk),
-            .enable  (key_write[b]),
+            .enable  (write_q),
             .scan_en (scan_en),
             .gclk    (key_clock[b])
         );
 
         always_ff @(posedge key_clock[b]) begin
-            key_q <= key_write_data[b*16 +: 16];
+            key_q <= write_key_q;
         end
 
-        assign table_key[b*16 +: 16] = key_q;
+        assign table_key[b*16 +: 16] = write_q ? write_key_q : key_q;
     end
 
     always_ff @(posedge clk) begin

@@ -1,9 +1,7 @@
-// Ingress skid buffer. The head entry feeds the match stage and the spare
-// entry catches a beat that arrives while the head is held, which lets
-// in_ready come from a flop. in_ready falls once the spare entry is in use,
-// and stays low while the unit is disabled or in reset. Both entries sit
-// behind clock gates, so beat_ready reaches gate enables rather than
-// the select of every entry bit.
+// Ingress queue of two entries. The oldest entry feeds the match stage, and
+// the second catches a beat that arrives while the first is held, which lets
+// in_ready come from a flop. in_ready falls once both entries will be in use,
+// and stays low while the unit is disabled or in reset.
 module ser_ingress (
     input  logic         clk,
     input  logic         rst_n,
@@ -34,70 +32,66 @@ module ser_ingress (
     localparam int BEAT_BITS = 8 + 128 + 32 + 512 + 1 + 1;
 
     logic [BEAT_BITS-1:0] in_beat;
-    logic [BEAT_BITS-1:0] head_beat;
-    logic [BEAT_BITS-1:0] spare_beat;
-    logic                 head_valid;
-    logic                 spare_valid;
+    logic [BEAT_BITS-1:0] entry [2];
+    logic [1:0]           count;
+    logic [1:0]           count_next;
+    logic                 write_pointer;
+    logic                 read_pointer;
     logic                 take;
-    logic                 head_free;
-    logic                 head_load;
-    logic                 spare_load;
-    logic                 spare_valid_next;
+    logic                 pop;
     logic [7:0]           accepted_lanes;
 
     assign in_beat = {in_lane_valid, in_key, in_hint, in_record, in_last, in_window_end};
 
-    assign beat_valid = head_valid;
-    assign {beat_lane_valid, beat_key, beat_hint, beat_record, beat_last, beat_window_end} = head_beat;
+    assign beat_valid = count != 2'd0;
+    assign {beat_lane_valid, beat_key, beat_hint, beat_record, beat_last, beat_window_end} = entry[read_pointer];
 
-    // Entry control
-    // in_ready is only 1 while the spare entry is empty, so a beat taken
-    // at an edge never meets a full spare entry.
+    // Queue control
+    // in_ready is only 1 while an entry will be free, so a beat taken at an
+    // edge always has one.
     assign take = in_valid & in_ready;
-    assign head_free = !head_valid | beat_ready;
-    assign head_load = head_free & (spare_valid | take);
-    assign spare_load = take & !head_free;
-    assign spare_valid_next = (spare_valid | take) & !head_free;
+    assign pop = beat_valid & beat_ready;
+    assign count_next = count + {1'b0, take} - {1'b0, pop};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            head_valid <= 1'b0;
-            spare_valid <= 1'b0;
+            count <= 2'd0;
+            write_pointer <= 1'b0;
+            read_pointer <= 1'b0;
             in_ready <= 1'b0;
             accepted_lanes <= 8'b0;
         end else begin
-            head_valid <= !head_free | spare_valid | take;
-            spare_valid <= spare_valid_next;
-            in_ready <= enable & !spare_valid_next;
+            count <= count_next;
+            write_pointer <= write_pointer ^ take;
+            read_pointer <= read_pointer ^ pop;
+            in_ready <= enable & (count_next != 2'd2);
             accepted_lanes <= take ? in_lane_valid : 8'b0;
         end
     end
 
     // Entries
-    // Each entry is split over eight clock gates, because beat_ready comes
-    // late from the assign stage and a gate on all 682 bits would need its
-    // enable a whole subtree earlier.
-    ser_gated_register #(
-        .WIDTH  (BEAT_BITS),
-        .GROUPS (8)
-    ) u_head (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .enable  (head_load),
-        .d       (spare_valid ? spare_beat : in_beat),
-        .q       (head_beat)
-    );
+    // Each entry is written only by the port, so its gate enables come from
+    // in_valid and a flop, and beat_ready, which comes late from the assign
+    // stage, reaches only the read pointer and the count.
+    for (genvar index = 0; index < 2; index++) begin : gen_entry
+        logic                 entry_load;
+        logic [BEAT_BITS-1:0] stored;
 
-    ser_gated_register #(
-        .WIDTH  (BEAT_BITS),
-        .GROUPS (8)
-    ) u_spare (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .enable  (spare_load),
-        .d       (in_beat),
-        .q       (spare_beat)
-    );
+        assign entry_load = take && write_pointer == index;
+
+        ser_gated_register #(
+            .WIDTH  (BEAT_BITS),
+            .GROUPS (8)
+        ) u_entry (
+            .clk     (clk),
+            .scan_en (scan_en),
+            .enable  (entry_load),
+            .d       (in_beat),
+            .q       (stored)
+        );
+
+        assign entry[index] = stored;
+    end
 
     // Thread count for the counters
     // The accepted lanes are registered before the count so that the input
@@ -110,10 +104,10 @@ module ser_ingress (
         end
     end
 
-    // Skid invariant
+    // Queue invariant
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            assert (!(take && spare_valid));
+            assert (!(take && count == 2'd2));
         end
     end
 

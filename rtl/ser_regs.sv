@@ -146,38 +146,59 @@ module ser_regs #(
   end
 
   // Counters
-  logic                      count_enable;
-  logic                      count_clk;
+  // Each counter has a gate of its own, so that each gate drives one small
+  // subtree. rst_n reaches every gate enable, and a gate on all counters
+  // needed its enable a whole subtree ahead of the edge.
   logic [COUNTERS-1:0][31:0] counter;
   logic [10:0]               resident_threads;
   logic                      proto;
 
-  assign count_enable = !rst_n | clear_request | proto_event | (|increment);
-
-  ser_clock_gate u_count_gate (
-    .clk     (clk),
-    .enable  (count_enable),
-    .scan_en (scan_en),
-    .gclk    (count_clk)
-  );
-
   // A clear also drops the events registered in its own cycle, so a counter
   // that would have counted then still reads 0 afterwards.
-  always_ff @(posedge count_clk) begin
-    if (!rst_n | clear_request) begin
-      counter <= '0;
-      proto <= 1'b0;
-    end else if (!clear_follow) begin
-      for (int i = 0; i < COUNTERS; i++) begin
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic count_enable;
+    logic count_clk;
+
+    assign count_enable = !rst_n | clear_request | (increment[i] != 4'd0);
+
+    ser_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (count_enable),
+      .scan_en (scan_en),
+      .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n | clear_request) begin
+        counter[i] <= '0;
+      end else if (!clear_follow) begin
         counter[i] <= counter[i] + 32'(increment[i]);
-      end
-      if (proto_event) begin
-        proto <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge count_clk) begin
+  // Status
+  logic status_enable;
+  logic status_clk;
+
+  assign status_enable = !rst_n | clear_request | proto_event | (increment[0] != 4'd0) | (increment[1] != 4'd0);
+
+  ser_clock_gate u_status_gate (
+    .clk     (clk),
+    .enable  (status_enable),
+    .scan_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (!rst_n | clear_request) begin
+      proto <= 1'b0;
+    end else if (!clear_follow & proto_event) begin
+      proto <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       resident_threads <= '0;
     end else begin

@@ -52,6 +52,27 @@ if {$band_straps > 0} {
     -number_of_straps $band_straps
 }
 
+# Bank columns
+# Rows in the pin channels between the banks of a pair, and in the gap between pairs, are fed only
+# from the core M5 straps that miss the banks' halos, one in each channel, and the placement
+# estimate put the worst drop of the block on the channel rows beside a bank's pin edge. An M5 pair
+# between every pair of the main M5 straps, across the banks' span, brings every channel row within
+# 1.4 um of a strap. pdngen cuts the straps that would cross a bank.
+set banks_west [$die xMax]
+set banks_east 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set banks_west [expr {min($banks_west, [$box xMin])}]
+  set banks_east [expr {max($banks_east, [$box xMax])}]
+}
+set column_west [expr {double($banks_west) / $dbu}]
+set column_east [expr {double($banks_east) / $dbu}]
+set column_offset [expr {floor(($column_west - $core_x - 0.3 - 2.7) / 5.4) * 5.4 + 0.3 + 2.7}]
+set column_straps [expr {int(ceil(($column_east - $core_x - $column_offset) / 5.4)) + 1}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $column_offset \
+  -number_of_straps $column_straps
+
 # Upper mesh under the bumps
 # M8 and M9 pairs repeat every 8 um from the centre of the outline, where the bump array is
 # aligned, VDD on the centre lines and VSS 4 um beyond. Every 25 um landing pad then covers three
