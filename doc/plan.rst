@@ -16,7 +16,7 @@ Pipeline
 =========== ===================================== =================================
 Stage       Modules                               Work
 =========== ===================================== =================================
-I           ``ser_ingress``                       two-entry skid buffer, ``in_ready`` from a flop
+I           ``ser_ingress``                       two-entry queue, ``in_ready`` from a flop
 M           ``ser_match``, ``ser_bucket_table``   key match, lane ranks, opening and eviction, key table
 A           ``ser_assign``                        slot and bank per lane, holds, write pointer and count update
 X           ``ser_crossbar``                      lane to bank selection into registered write ports
@@ -94,6 +94,9 @@ refer to the victim, and the victim's count is still at least 1. Because
 the eviction register frees only when the flush controller takes its warp,
 a beat that needs several evictions gets at most one every two cycles.
 Every opening and eviction writes the key table at the end of the cycle.
+The write goes into a register of its own first and reaches the key
+register an edge later, while the table's outputs pass the registered write
+through, so readers see the new key in the next cycle all the same.
 
 After reset bucket ``b``'s ring starts at slot ``b mod 8``, and the empty
 list hands out buckets in index order, so the eight buckets that a beat of
@@ -277,15 +280,18 @@ predicts the parity.
 
 Clock gates are ``ser_clock_gate`` instances around the kit's ICG, with
 ``SE`` on ``scan_en``. They gate the key table, the ingress entries, the
-egress read data register and output queue entries, and the counters. The
-ingress entries are gated rather than loaded through a multiplexer because
-their load enable comes from the match stage's ``beat_ready``, which depends
-on the assign stage's loop and arrives late. As a gate enable it drives 16
-cells instead of the select of 1,364 flops.
+egress read data register and output queue entries, the egress head and each
+counter.
 
-A gate's enable must arrive before the gate's own clock, which leads the
-clock at its registers by the gated subtree. The wide registers behind a
-late enable (the ingress entries, the egress queue entries and the egress
-head) therefore sit behind ``ser_gated_register``, which splits them into
-eight groups with a gate each, so that each gate drives a subtree of one or
-two buffers.
+The tree clocks a gate ahead of its registers by the gate's delay and its
+own subtree, about 190 ps at SS on the first tree, so a gate's enable must
+come early in the cycle. Every enable is therefore a port (``in_valid``,
+``out_ready``, ``rst_n``) or a short function of flops. The match stage's
+``beat_ready``, which depends on the eviction decision and arrives about
+930 ps after the edge, reaches only the ingress read pointer and count: the
+two ingress entries are written from the port alone and read through a
+multiplexer. Key writes are registered before the key register's gate for
+the same reason. The wide registers (the ingress entries, the egress queue
+entries and the egress head) sit behind ``ser_gated_register``, which splits
+each into eight groups with a gate each, so that each gate drives a small
+subtree.

@@ -53,6 +53,36 @@ one bucket through the lane selection, the slot adder, the bank comparison,
 the holds and the last-placed selection into ``u_assign.wptr_q`` of
 another, 27 cells deep. The resident-count path is gone from the list.
 
+Static drop estimate
+--------------------
+
+``make ir`` estimated the drop on the fa29486 placement (``ir.tcl``: TT,
+every input toggling at 0.5, the banks at their Liberty power of about
+5.5 mW each, which is above the specification's 4 mW, 75 mW in all). The
+worst spot of both rails sat on the rows of the pin channel between banks 0
+and 1, at (62.5, 47.3) um, beside the bank's pin edge::
+
+    VDD [('rebuffer16067', 'M1', 62.532, 47.25, 0.0193), ...]
+
+That channel had one core M5 pair 4 um from its west rows, and the rows
+drew through their M1 and M2 rails. The grid now has an M5 pair between
+every pair of the main M5 straps across the banks' span, and the bump map
+takes the phase of the 50 um array that gives the lesser rail the most pad
+area (12 bumps, 3,136 um2 on the lesser rail, against 9 bumps and 2,250 um2
+for the array centred on the outline).
+
+========================================== ======== ========
+Grid and bumps (same placement)            VDD      VSS
+========================================== ======== ========
+first grid, array centred on the outline   2.59%    3.15%
+first grid, array at the chosen phase      2.76%    2.54%
+channel straps, array at the chosen phase  1.87%    1.95%
+========================================== ======== ========
+
+The limit is 2.4% at the workload's power (3% at 1.25 times). These are
+estimates from a placed database with assumed activity; the sign-off figure
+comes from the routed design under the workload.
+
 Not yet done
 ------------
 

@@ -98,12 +98,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Banks
 # Each bank draws 4 mW through M4 pins that run across its whole width, so it gets its own M5
-# straps at a fifth of the core pitch, M6 at half of it and three M7 pairs, which reach the
-# M8 straps above whatever the bank's position on the core M7 pitch.
+# straps at a fifth of the core pitch, M6 at the core pitch and three M7 pairs, which reach the
+# M8 straps above whatever the bank's position on the core M7 pitch. Over a bank M6 is the only
+# horizontal layer left to signals, and the read data of every bank crosses the east column of
+# banks on it to reach the egress: at half the core pitch the bank's M6 straps left global route
+# 738 overflows over that column.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.32 -pitch 3.0 -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}

@@ -24,7 +24,14 @@ proc report_slack {label} {
 # Layers
 # Signals stop at M7, and M8 and M9 carry only supply. The tree keeps to M5 to M7 under its wiring rule.
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# Capacity held back for the detailed router
+# The lower layers carry the cells' pins and keep more in reserve. A flat 0.25 left global route with
+# 738 overflows, nearly all horizontal over the east column of banks, where M6 is the only layer open;
+# these figures left 31 on the same placement.
+foreach {layer adjustment} {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Global route
 # The few overflows left after five rounds lie in small spots that the detailed router clears, so
