@@ -45,11 +45,13 @@ Supply
 ------
 
 The bumps form one 50 um array over the chip with VDD and VSS alternating
-as a checkerboard. We assume that the chip aligns the array to the centre of
-our outline and that each landing pad is 25 um square. The M8 and M9 straps
-of the block run through every bump position under that assumption, and
+as a checkerboard, and each landing pad is 25 um square. The chip must
+place the block so that a bump centre falls 25 um east of the centre of our
+outline, level with it, and so that the bump there is VDD. That phase puts
+12 pads over the block, six a rail, where the array centred on the outline
+gives nine (four VSS). ``flow/scripts/bumps.tcl`` picks the phase, and
 sign-off feeds each rail at the points where its pads cross its M9 straps.
-A different alignment moves the feed points and needs a new drop analysis.
+A different phase moves the feed points and needs a new drop analysis.
 
 The static drop limit of 3% of 0.7 V at 1.25 times the workload power is
 the whole budget of this block, analysed from the bumps down. If the chip's

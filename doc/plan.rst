@@ -295,3 +295,63 @@ the same reason. The wide registers (the ingress entries, the egress queue
 entries and the egress head) sit behind ``ser_gated_register``, which splits
 each into eight groups with a gate each, so that each gate drives a small
 subtree.
+
+Floorplan
+---------
+
+The outline comes from the synthesised area at 52% utilisation and a
+1.5:1 core. Commit 22e12c3 synthesises to 10,009 um2, of which the eight
+banks take 2,247 um2 (8.36 x 33.6 um each), so the core is about
+170 x 113 um, with a 1.08 um ring to the die edge. ``floorplan.tcl``
+derives the figures again from every netlist.
+
+The data flows west to east, so the ingress pins lie on the west edge, the
+egress pins on the east edge, and the banks in the middle:
+
+=============== ======= =====================================================
+Edge            Pins    Ports
+=============== ======= =====================================================
+west            684     ``in_*``, ``in_ready``
+east            565     ``out_*``, ``out_ready``
+south           107     AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, scan
+north           0
+=============== ======= =====================================================
+
+The west edge carries a pin every 0.165 um, alternating M4 and M6, and the
+east edge one every 0.20 um.
+
+The banks stand in four facing pairs, two pairs west of the centre and two
+east, one row of pairs above a horizontal band and one below it. The west
+bank of each pair is mirrored so that both banks' pins face the channel
+between them. A channel holds the pins of two banks (146 signal pins each
+on M4), their write and read registers and about five hold buffers on each
+input, some 250 um2 of cells, so 12.1 um by 33.6 um gives about 60%.
+Global placement may fill a channel to 55% only, which leaves tracks for
+the pins. The band between the rows is 13.9 um tall and carries the
+crossbar and the read data. Rows keep 1.08 um from a bank's pin edge and
+0.54 um from its other edges.
+
+Over a bank only M5 to M7 are open to signals, and M6 is the only
+horizontal layer among them. The read data of all eight banks crosses the
+east column of banks on its way to the egress, so the banks' own M6 straps
+follow the core pitch rather than half of it.
+
+Power grid and drop
+-------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, M7 every
+10.8 um, and M8 and M9 straps every 8 um under the bumps. The M9 straps are
+3 um wide, because M9 has about 0.4 ohm a square. Each bank gets its own M5
+straps every 1.08 um, M6 every 5.4 um and three M7 pairs. Two additions
+follow from the drop estimates. The band gets an M6 pair between every
+pair of the main M6 straps, and across the span of the banks an M5 pair
+lies between every pair of the main M5 straps, so that no row in a pin
+channel is more than 1.4 um from a strap.
+
+The placement estimate of commit fa29486 (TT, every input toggling at 0.5)
+gave 75 mW, with the banks at their Liberty power of about 5.5 mW each. At
+the specification's 4 mW a bank that is about 63 mW, and 79 mW at 1.25
+times. With the grid above and the bumps at the phase given in the
+integration notes, the estimate read 1.87% of 0.7 V on VDD and 1.95% on
+VSS at 1x, against 2.4% (3% at 1.25 times). The sign-off figure comes from
+the routed design under the workload.

@@ -329,9 +329,11 @@ report_slack "tree"
 # Repair at both corners
 # Setup repair is held to 20 moves on the worst path. On the first full-size run each move took
 # about 40 s, and the 3,181 failing endpoints sat mostly behind clock-gate enables that only the
-# RTL can shorten. Hold repair covers every endpoint.
+# RTL can shorten. Hold repair stops after 3,000 moves: on commit 22e12c3 it took the hold TNS from
+# -43.2 ns to -1.0 ns in 2,700 moves, then added 700 buffers without changing it. The 5 ps margin
+# comes on top of the 10 ps hold uncertainty.
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_iterations 20 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 5 -max_iterations 3000 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

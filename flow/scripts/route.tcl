@@ -48,7 +48,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_iterations 20 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 5 -max_iterations 2000 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_timing.rpt
