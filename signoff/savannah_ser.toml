@@ -29,6 +29,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan ports stand in the RTL with outputs tied low, and the flow swaps flops for scan flops and stitches the chains by location"
 
+# AHB-Lite ports that carry nothing for this slave
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE; the slave takes a transfer on htrans[1] and answers BUSY and IDLE alike, as the interface document states"
+
 # Fabric crossing: the four-phase request and acknowledge, the core's reset flag, and the held buses
 [[crossing]]
 scheme = "synchroniser"
