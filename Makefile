@@ -23,7 +23,7 @@ model-test:
 
 # Specification checks that need only the sources
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # Constraints and taps on the placed, stitched design
 ci-early: stitch

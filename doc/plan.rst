@@ -355,3 +355,12 @@ times. With the grid above and the bumps at the phase given in the
 integration notes, the estimate read 1.87% of 0.7 V on VDD and 1.95% on
 VSS at 1x, against 2.4% (3% at 1.25 times). The sign-off figure comes from
 the routed design under the workload.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 22e12c3. From there, an RTL change needs a
+reason from a report, a review or a failing test, and is recorded in
+``runs/`` with it. On the frozen RTL the bench covers all 781 lines and 243
+branches, and catches 30 of 30 drawn mutants and 20 of 20 in control logic
+(one more proved equivalent).

@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. WNS and TNS are setup at SS in
-``func`` from the flow's own report of that stage. Hold, overflow and DRC
-need a clock tree and routing, which no run has reached yet.
+``func`` from the flow's own report of that stage, hold is the worst hold
+slack after the stage's repair, overflow is global route's total, and DRC
+counts the detailed router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +69,63 @@ need a clock tree and routing, which no run has reached yet.
      - 
      - 9,885 at synthesis
      - ``first_placement.rst``
+   * - placement with repair, 16 buckets
+     - 6bf3267 RTL, repair from fa29486
+     - placement
+     - +3.8
+     - 0
+     - 
+     - 
+     - 
+     - 11,118
+     - ``placement_repair.rst``
+   * - placement with repair, 16 buckets
+     - fa29486
+     - placement
+     - -6.2
+     - -0.02
+     - 
+     - 
+     - 
+     - 11,165
+     - ``placement_repair.rst``
+   * - first clock tree, 16 buckets
+     - fa29486
+     - clock tree, before repair (stopped)
+     - -201.9
+     - -79.7
+     - -63.1 at SS
+     - 
+     - 
+     - 
+     - ``clock_tree_gates.rst``
+   * - placement, RTL frozen
+     - 22e12c3, flow d1acaca
+     - placement
+     - -14.7
+     - -0.67
+     - 
+     - 
+     - 
+     - 11,287
+     - ``clock_tree.rst``
+   * - clock tree, RTL frozen
+     - 22e12c3, flow d1acaca
+     - clock tree and repair
+     - -48.3
+     - -24.0
+     - +4.1 at FF
+     - 
+     - 
+     - 11,963
+     - ``clock_tree.rst``
+   * - global route, RTL frozen
+     - 22e12c3, flow after d1acaca
+     - global route
+     - 
+     - 
+     - 
+     - 1,196
+     - 
+     - 
+     - ``routing.rst``

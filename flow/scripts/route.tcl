@@ -34,10 +34,11 @@ foreach {layer adjustment} {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
 }
 
 # Global route
-# The few overflows left after five rounds lie in small spots that the detailed router clears, so
-# the global router is allowed to stop with them.
+# The overflows left lie over the east column of banks, where M6 is the only horizontal layer open.
+# Five rounds of rerouting ran for over 20 minutes there without an end on commit d1acaca, so the
+# router stops after two, and the detailed router takes what is left.
 pin_access
-global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/7_congestion.rpt -verbose
+global_route -congestion_iterations 2 -allow_congestion -congestion_report_file $reports/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route"
 
