@@ -7,66 +7,73 @@ are grouped by their 16-bit hit-shader key into 16 buckets held in eight
 a beat. It is one flat ASAP7 block at 1.0 GHz, with its registers behind a
 32-bit AHB-Lite port on a 400 MHz fabric clock.
 
-![placed layout](runs/layout.png)
+![layout](runs/layout.png)
 
-**Status: not signed off.** The RTL, the testbench, the reference and protocol models and the
-flow through placement are in place, and CI runs them. The design has not
-been through clock tree synthesis, routing or a whole sign-off run, so
-nothing below the placement row is measured yet. The figures come from
-commit 297a98d (RTL and bench unchanged since), in the runs named in the
-last column, which `runs/` records. The layout picture is that placement.
+**Status: not signed off.** The RTL, testbench, reference and protocol models are
+complete, and the whole flow has run on the frozen RTL through placement,
+scan stitching, the clock tree and global routing. The design misses setup
+at SS by 48 ps after the clock tree and by 119 ps on global routes, where
+the columns of banks block the west-east data flow; the insertion delay is
+2.3 ps over its cap. No whole sign-off run has been made yet, so DRC, LVS,
+extracted timing, power and the sign-off drop are not measured.
+
+The RTL is frozen at commit 22e12c3. The figures below come from the runs
+named in the last column, on the commit given there, and `runs/` keeps a
+record of each. The picture is the placement of d1acaca. Figures that rest on the bank macros' typical-only timing
+view or on the specification's 4 mW a bank are estimates.
 
 ## Targets against results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| throughput under the workload | 8 threads a cycle each way (locked goal 7.9) | 7.997 in, 7.968 out | `signoff --only bench`, run `test=workload` |
-| completing beat to egress | at most 16 cycles | 11 | run `test=latency` |
-| one-key stream | 8 threads a cycle | 8.0 with warps on beat boundaries, 6.43 otherwise (stated in the interface) | run `test=one_key` |
-| cells | about 50,000 (limit 100,000) | 55,901 at synthesis, BUCKETS 16 | CI synthesis; `runs/trial_synthesis.rst` |
-| bank area | 8 banks, at least 2,247 um2 | 2,247 um2 | floorplan |
-| outline | 1.5:1 at 52% starting utilisation | 169.29 x 112.86 um core, 52.0% | CI floorplan |
-| SLVT share | at most 35% of cells | 24.1% at synthesis | count of the synthesised netlist |
-| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | -103 ps at placement, before any timing repair (loop -69 ps); not met | `runs/first_placement.rst` |
-| fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +783 ps at placement | `runs/first_placement.rst` |
-| scan shift, SS | 100 MHz | +289 ps at placement | `runs/first_placement.rst` |
-| port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` in CI |
-| hold at FF | 10 ps uncertainty | not measured (no clock tree yet) | |
-| core insertion delay | at most 350 ps at SS, every sink | not measured | |
-| static IR drop | 2.4% at workload power (3% at 1.25x) | not measured | |
-| signal layers | M1 to M7; M8 and M9 supply only | not routed yet | |
-| pins | ingress west, egress east, AHB, clocks and scan south, M4 to M6 | all 1,356 placed as specified | `scripts/check_floorplan.tcl` on the first placement |
-| mutants | 85% of 30, 70% of 20 in control | 49 of 51 caught, 1 equivalent, 1 survivor (a counter's bit 20) | `signoff --only mutants` |
-| coverage | 90% of lines and branches | passes | `signoff --only coverage` |
+| throughput under the workload | 8 threads a cycle each way (locked goal 7.9) | 7.997 in, 7.968 out | `signoff --only bench` on 22e12c3, run `test=workload` |
+| completing beat to egress | at most 16 cycles | 11 | same, run `test=latency` |
+| one-key stream | 8 threads a cycle | 8.0 with warps on beat boundaries, 6.43 otherwise (stated in the interface) | same, run `test=one_key` |
+| coverage | 90% of lines and branches | 100% (781 lines, 243 branches) | `signoff --only coverage` on 22e12c3 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (one more equivalent) | `signoff --only mutants` on 22e12c3 |
+| cells | about 50,000 (limit 100,000) | 57,469 at synthesis, 70,380 after the clock tree | `runs/clock_tree.rst` |
+| outline | 1.5:1 at 52% starting utilisation | 170.10 x 113.40 um core, 52.1% | `scripts/check_floorplan.tcl` on d1acaca |
+| pins | ingress west, egress east, AHB, clocks and scan south, M4 to M6 | all 1,356 as specified | same |
+| SLVT share | at most 35% of cells | 24.1% at synthesis; not counted after repair | synthesis report |
+| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | -14.7 ps at placement (ideal clocks), -48.3 ps after the clock tree, -119.3 ps on global routes; **not met** | `runs/clock_tree.rst`, `runs/routing.rst` |
+| fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +635 ps at placement | `runs/clock_tree.rst` |
+| scan shift, SS | 100 MHz | +285 ps at placement | same |
+| hold, FF | 10 ps uncertainty | +4.9 ps on global routes | `runs/routing.rst` |
+| core insertion delay | at most 350 ps at SS, every sink | 352.3 ps (a gated key register); **not met** | `runs/clock_tree.rst` |
+| static IR drop | 2.4% at workload power (3% at 1.25 times) | estimate at placement 1.87% VDD, 1.95% VSS; sign-off figure not measured | `runs/placement_repair.rst` |
+| signal layers | M1 to M7; M8 and M9 supply only | router held to M2 to M7 | `scripts/check_floorplan.tcl` |
+| routing | no overflow, no DRC | 1,196 global-route overflows; detailed routing not finished | `runs/routing.rst` |
+| port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` on the stitched d1acaca placement |
+| crossings, structure | every crossing listed | crossings pass; structure passes once `htrans[0]` is allowed | `signoff --only crossings,structure` on the stitched placement |
 
 ## What is open
 
-- Setup at SS misses at placement by 103 ps (`signoff/pending`). The worst
-  path runs from `out_ready` into the flush controller's resident-thread
-  count, and the count-update loop misses by 69 ps register to register.
-  Placement has no timing repair step yet, and the 5% mark is not met.
-- The static IR estimate of an earlier, larger placement was just over the
-  limit with the first grid; the wider M8 and M9 straps now in the grid read
-  under it on that placement. This placement has no IR analysis yet.
-- Scan stitching, the clock tree, routing, fill, GDS, the ECO stage and the
-  hand-off views are scripted (`flow/scripts`) but have not run on this
-  RTL, so insertion delay, hold, IR drop, DRC, LVS and power are not
-  measured, and no whole sign-off run has been made. RTL freeze is not
-  declared.
-- A trial of the clock tree on an earlier 32-bucket placement gave 343 ps of
-  insertion with a buffer for each bank, but hold repair of the scan paths
-  (8,840 endpoints, mostly QN into SI) was stopped after 55 minutes. Several
-  clock-gate enables from deep logic, worst `u_ingress.u_gate_head` at
-  -359 ps, fail the gating check after the tree; their enables need
-  registering in the RTL.
-- `scripts/x_check_sim` fails on this RTL: `out_last` comes from a gated
-  egress register without reset and is unknown after reset.
+- Setup at SS: -119.3 ps on global routes after repair, 2,379 failing
+  endpoints (`signoff/pending`). The count-update loop and the wide
+  registers that the loop's `take` and the match stage's `beat_ready` load
+  (`u_assign.lane_record`, `u_match.match_record`) lose about 70 ps to the
+  tree's 81 ps of skew, and more to the detours around the banks.
+- Routing: 1,196 global-route overflows, nearly all horizontal over the
+  inner columns of banks. The banks stand 33.6 um tall across the west-east
+  data flow, and over a bank only M6 runs east-west. The next floorplan
+  turns the banks on their side (`runs/routing.rst`).
+- The clock tree's insertion delay is 352.3 ps against 350 ps. Four delay
+  buffers ahead of the ungated registers balance them with the gated
+  branches.
+- No whole sign-off run yet: DRC, LVS, extracted timing, power, the
+  sign-off drop, gate-level simulation and equivalence of the final netlist
+  are not measured, and the project's own final checks (scan shift, target
+  check, IR map) have not run on a routed design. `scripts/x_check_sim`
+  passes on the frozen RTL.
+- The static drop is an estimate from a placed database with every input
+  toggling at 0.5 and the banks at their Liberty power.
+- In `shift` mode OpenSTA leaves the registers behind clock gates untimed,
+  because an ICG with SE at 1 passes no rising edge there (2,718
+  unconstrained endpoints in the placement report); sign-off times them.
 - A stream of one key whose warps do not start on beat boundaries runs at
   32 threads in five cycles, because the first read of a filled warp must
   come before the write that reuses its slots. The interface document says
   so.
-- The bench cannot reach bit 20 of a 32-bit counter in a short run, so that
-  mutant survives.
 - `make model` needs the Debian package `rumur`, which it installs; it is
   not part of CI.
 
@@ -96,9 +103,13 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run: sign-off's function checks (`lock`, `design`, `bench`, `mutants`), the reference model's tests, the flow through placement, `signoff run --early` on the placed design and the floorplan check |
-| `make signoff` | every stage to GDS, then the full sign-off run and the project's own checks |
+| `make test` | the CI run: sign-off's function checks (`lock`, `design`, `bench`, `coverage`, `mutants`), the reference model's tests, the flow through placement and scan stitching, `signoff run --early` on the stitched design and the floorplan check |
+| `make signoff` | every stage to GDS and the hand-off views, then the full sign-off run and the project's own checks (`scripts/`) |
 | `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make model` | the Murphi protocol models (outside CI) |
 
 The test command is `make test`.
+
+This block is flat, so the flat timing across a hierarchy that the
+specification asks of a partitioned design does not apply: sign-off times
+the whole block at once.
