@@ -49,12 +49,37 @@ overflows above, after antenna repair. It had not finished when this record
 was written, 50 minutes later, so its DRC count and the routed timing are
 not known, and no sign-off run has been made on this design.
 
-What follows
-------------
+Trial of banks on their side
+----------------------------
 
-The floorplan, not the logic, sets this result. Turning the banks on their
-side (R90, 33.6 um wide and 8.4 um tall, pins on a long edge facing a
-horizontal channel) would let the west-east traffic pass between short
-slabs, and leave the crossings over the banks to M5 and M7, which are
-vertical and nearly empty. That is the next floorplan to try, judged at
-global route before any detailed routing.
+A scratch variant of ``floorplan.tcl`` turned the banks on their side, so
+that each stands 33.6 um wide and 8.4 um tall. Each pair is now a lower
+bank (R270, pins on its top edge) and an upper bank (R90, pins on its
+bottom edge) across the same 12.1 um channel, and the four pairs stand in
+two columns of two, either side of the centre, with the 14.3 um band
+between the rows of pairs. Rows keep 1.08 um from every bank edge. The
+variant then ran the committed power grid (without its final grid check,
+since the banks' M4 supply pins now run north-south and were not checked
+against the bank straps), scan swap and placement without the timing
+repair, and the same global-route probe as the committed route stage
+(per-layer reserves, two rounds). The same probe on the committed
+floorplan's placement (with its timing repair, before the clock tree) gave
+the first column:
+
+========= ================== ====================
+Layer     Banks upright      Banks on their side
+========= ================== ====================
+M2        153                0
+M4        722                9
+M5        3                  1
+M6        216                1
+M7        3                  0
+total     1,097              11
+M7 usage  2.85%              10.51%
+========= ================== ====================
+
+With the banks on their side the west-east traffic passes between short
+slabs, and the crossings over the banks move to M7, which was nearly
+empty. The variant is not in the repository yet: its power grid needs bank
+straps that cross the turned supply pins (M6 over the bank, with vias down
+to M4), and its timing has not been looked at. It is the next floorplan.

@@ -129,3 +129,23 @@ counts the detailed router's markers.
      - 
      - 
      - ``routing.rst``
+   * - global-route probe, banks upright
+     - 22e12c3, flow 63ded90
+     - global route of the placement
+     - 
+     - 
+     - 
+     - 1,097
+     - 
+     - 11,287
+     - ``routing.rst``
+   * - global-route probe, banks on their side
+     - 22e12c3, scratch floorplan variant
+     - global route of the placement, no timing repair
+     - 
+     - 
+     - 
+     - 11
+     - 
+     - 11,223
+     - ``routing.rst``

@@ -55,8 +55,11 @@ view or on the specification's 4 mW a bank are estimates.
   tree's 81 ps of skew, and more to the detours around the banks.
 - Routing: 1,196 global-route overflows, nearly all horizontal over the
   inner columns of banks. The banks stand 33.6 um tall across the west-east
-  data flow, and over a bank only M6 runs east-west. The next floorplan
-  turns the banks on their side (`runs/routing.rst`).
+  data flow, and over a bank only M6 runs east-west. A trial with the
+  banks turned on their side left 11 overflows where the committed
+  floorplan leaves 1,097 on the same probe (`runs/routing.rst`); its
+  power grid for the turned bank pins is still to be written, so it is not
+  in the flow yet.
 - The clock tree's insertion delay is 352.3 ps against 350 ps. Four delay
   buffers ahead of the ungated registers balance them with the gated
   branches.
