@@ -320,29 +320,33 @@ north           0
 The west edge carries a pin every 0.165 um, alternating M4 and M6, and the
 east edge one every 0.20 um.
 
-The banks stand in four facing pairs, two pairs west of the centre and two
-east, one row of pairs above a horizontal band and one below it. The west
-bank of each pair is mirrored so that both banks' pins face the channel
-between them. A channel holds the pins of two banks (146 signal pins each
-on M4), their write and read registers and about five hold buffers on each
-input, some 250 um2 of cells, so 12.1 um by 33.6 um gives about 60%.
-Global placement may fill a channel to 55% only, which leaves tracks for
-the pins. The band between the rows is 13.9 um tall and carries the
-crossbar and the read data. Rows keep 1.08 um from a bank's pin edge and
-0.54 um from its other edges.
+The banks lie on their side, 33.6 um wide and 8.36 um tall, in four
+facing pairs: two columns of two pairs either side of the centre, with a
+horizontal band between the rows of pairs. The lower bank of a pair is
+turned R270 and the upper one R90, so that both rows of pins face the
+channel between them. A channel holds the pins of two banks (146 signal
+pins each on M4), their write and read registers and about five hold
+buffers on each input, some 250 um2 of cells, so 12.1 um by 33.6 um gives
+about 60%. Global placement may fill a channel to 55% only, which leaves
+tracks for the pins. The band between the rows of pairs is 14.3 um tall and
+carries the crossbar and the read data. Rows keep 1.08 um from every bank
+edge.
 
-Over a bank only M5 to M7 are open to signals, and M6 is the only
-horizontal layer among them. The read data of all eight banks crosses the
-east column of banks on its way to the egress, so the banks' own M6 straps
-follow the core pitch rather than half of it.
+Over a bank only M5 to M7 are open to signals. Standing upright, each
+column of banks was a 33.6 um wall across the west-east data flow with only
+M6 above it, and global route left 1,097 overflows there. On their side the
+banks leave the west-east traffic room between the short slabs, and the
+crossings over them go to M7, which was nearly empty (11 overflows on the
+same probe).
 
 Power grid and drop
 -------------------
 
 The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, M7 every
 10.8 um, and M8 and M9 straps every 8 um under the bumps. The M9 straps are
-3 um wide, because M9 has about 0.4 ohm a square. Each bank gets its own M5
-straps every 1.08 um, M6 every 5.4 um and three M7 pairs. Two additions
+3 um wide, because M9 has about 0.4 ohm a square. Each bank gets its own M6
+straps every 2.7 um, which cross its north-south M4 supply pins and reach
+them through stacked vias, and M7 pairs every 3 um. Two additions
 follow from the drop estimates. The band gets an M6 pair between every
 pair of the main M6 straps, and across the span of the banks an M5 pair
 lies between every pair of the main M5 straps, so that no row in a pin

@@ -179,11 +179,12 @@ foreach bank $banks {
   foreach pin {rclk wclk} {
     [$bank findITerm $pin] connect $net
   }
-  # Into the channel, on the pin edge of the bank
+  # Into the channel, on the pin edge of the bank: north of a bank turned R270, south of one
+  # turned R90
   set bank_box [$bank getBBox]
-  set side [expr {[$bank getOrient] eq "MY" ? 1 : -1}]
-  set edge [expr {$side > 0 ? [$bank_box xMax] : [$bank_box xMin]}]
-  $buffer setLocation [expr {$edge + $side * round(2.0 * $dbu)}] $y
+  set side [expr {[$bank getOrient] eq "R270" ? 1 : -1}]
+  set edge [expr {$side > 0 ? [$bank_box yMax] : [$bank_box yMin]}]
+  $buffer setLocation $x [expr {$edge + $side * round(2.0 * $dbu)}]
   $buffer setPlacementStatus PLACED
   puts [format "%s clocked by %s from %s, %.1f um from the nearest leaf" [$bank getName] [$buffer getName] \
     [$feed getName] [expr {double($distance) / $dbu}]]

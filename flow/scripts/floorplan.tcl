@@ -52,71 +52,76 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um, utilisation %.1f%%" \
   $die_width $die_height $core_width $core_height [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 # Banks
-# Four facing pairs around the die centre, where the VDD bump lands, two west of it and two east,
-# one pair north and one south of a horizontal band that carries the crossbar and the read data.
-# The west macro of each pair is mirrored (MY) so that both rows of pins face the channel between
-# them, and the inner mouth of every channel opens onto the band. A channel holds its two banks'
-# 292 pins, their write and read registers and about five hold buffers on each of the 160 inputs,
-# some 250 um2 of cells, which fill 12 um by 33.6 um to about 60%.
+# Each bank lies on its side, 33.6 um wide and 8.36 um tall, so that the west-east data flow passes
+# between short slabs and crosses over them on M7, rather than meeting 33.6 um walls with only M6
+# open above them (1,097 global-route overflows upright, 11 on their side). The banks form four
+# pairs around the die centre, two columns of two pairs either side of it, with a band between the
+# rows of pairs that carries the crossbar and the read data. The lower bank of a pair is turned
+# R270 and the upper one R90, so that both rows of pins face the channel between them. A channel
+# holds its two banks' 292 pins, their write and read registers and about five hold buffers on
+# each of the 160 inputs, some 250 um2 of cells, which fill 12 um by 33.6 um to about 60%.
 set bank_width 8.36
 set bank_height 33.6
+set slab_width $bank_height
+set slab_height $bank_width
 set channel 12.096
 set column_gap 8.64
 set band 12.96
-set pair_width [expr {2 * $bank_width + $channel}]
-set edge_room [expr {($core_height - 2 * $bank_height - $band) / 2}]
+set pair_height [expr {2 * $slab_height + $channel}]
+set edge_room [expr {($core_height - 2 * $pair_height - $band) / 2}]
 if {$edge_room < 4.32} {
   error [format "only %.2f um between the banks and the core edge" $edge_room]
 }
 set centre_x [expr {$die_width / 2}]
 set centre_y [expr {$die_height / 2}]
 
-# Macro x on a 0.432 um grid (sites and M5 tracks), y on 2.16 um (rows and M4 tracks, so the
-# macro's M4 pins sit on tracks)
+# Macro x on a 0.432 um grid (sites and M5 tracks), y on 2.16 um (rows and M4 tracks)
 proc snap {value grid} {
   return [expr {$grid * round($value / $grid)}]
 }
-set pair_x [list \
-  [snap [expr {$centre_x - $column_gap / 2 - $pair_width}] 0.432] \
+set column_x [list \
+  [snap [expr {$centre_x - $column_gap / 2 - $slab_width}] 0.432] \
   [snap [expr {$centre_x + $column_gap / 2}] 0.432]]
 set pair_y [list \
-  [snap [expr {$centre_y - $band / 2 - $bank_height}] 2.16] \
+  [snap [expr {$centre_y - $band / 2 - $pair_height}] 2.16] \
   [snap [expr {$centre_y + $band / 2}] 2.16]]
+
+# place_macro checks the outline with the bank upright, so the turned banks are placed directly.
 set pair 0
-foreach x $pair_x {
+foreach x $column_x {
   foreach y $pair_y {
-    set west [lindex $banks [expr {2 * $pair}]]
-    set east [lindex $banks [expr {2 * $pair + 1}]]
-    place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
-    place_macro -macro_name [$east getName] -location [list [snap [expr {$x + $bank_width + $channel}] 0.432] $y] \
-      -orientation R0
+    set lower [lindex $banks [expr {2 * $pair}]]
+    set upper [lindex $banks [expr {2 * $pair + 1}]]
+    $lower setOrient R270
+    $lower setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $upper setOrient R90
+    $upper setLocation [expr {round($x * $dbu)}] [expr {round([snap [expr {$y + $slab_height + $channel}] 0.54] * $dbu)}]
     incr pair
   }
 }
 foreach bank $banks {
   $bank setPlacementStatus FIRM
   set box [$bank getBBox]
-  puts [format "%-24s %-3s (%.3f, %.3f) to (%.3f, %.3f)" [$bank getName] [$bank getOrient] \
+  puts [format "%-24s %-4s (%.3f, %.3f) to (%.3f, %.3f)" [$bank getName] [$bank getOrient] \
     [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
 # Pin channels
 # Global placement may fill a channel to 55% at most, which leaves tracks for the pins. The
 # blockages are dropped again before legalisation, which would treat them as hard.
-foreach x $pair_x {
+foreach x $column_x {
   foreach y $pair_y {
-    set x1 [expr {round(($x + $bank_width) * $dbu)}]
-    set x2 [expr {round(($x + $bank_width + $channel) * $dbu)}]
-    set channel_blockage [odb::dbBlockage_create $block $x1 [expr {round($y * $dbu)}] $x2 \
-      [expr {round(($y + $bank_height) * $dbu)}]]
+    set channel_blockage [odb::dbBlockage_create $block [expr {round($x * $dbu)}] \
+      [expr {round(($y + $slab_height) * $dbu)}] [expr {round(($x + $slab_width) * $dbu)}] \
+      [expr {round(($y + $slab_height + $channel) * $dbu)}]]
     $channel_blockage setMaxDensity 55
   }
 }
 
 # Taps
-# The halo keeps rows 1.08 um from the pin edge of a bank and 0.54 um from its top and bottom.
+# The halo keeps rows 1.08 um from every edge of a bank, the pin edge now being a long one.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 1.08 -halo_width_y 0.54
+  -halo_width_x 1.08 -halo_width_y 1.08
 
 # Pins
 # Each edge list is spread evenly along its span, alternating its layers, and snapped to tracks.
