@@ -44,10 +44,20 @@ Repair took setup to -119.3 ps (2,379 failing endpoints) and fixed hold with
 Detailed route
 --------------
 
-Detailed routing started at 16:21 with eight threads on the 1,196
-overflows above, after antenna repair. It had not finished when this record
-was written, 50 minutes later, so its DRC count and the routed timing are
-not known, and no sign-off run has been made on this design.
+Detailed routing ran with eight threads on the 1,196 overflows above,
+after antenna repair. Its first pass took 49 minutes and left 56,800
+violations, most of them end-of-line keep-outs, shorts and spacing on M2 to
+M4::
+
+    [INFO DRT-0199]   Number of violations = 56800.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0   5727    226   1919     70   1582     86    522     41    667      8     10
+    eolKeepOut           0  11415      0   2804      0   3347      0    625      0    309      0     40
+
+The second pass ran at about an hour a pass and had brought the count to
+47,539 at 30% when it was stopped. A run of that kind does not converge in
+any useful time, so there is no routed database, DRC count or sign-off run
+of the upright floorplan.
 
 Trial of banks on their side
 ----------------------------
@@ -80,6 +90,38 @@ M7 usage  2.85%              10.51%
 
 With the banks on their side the west-east traffic passes between short
 slabs, and the crossings over the banks move to M7, which was nearly
-empty. The variant is not in the repository yet: its power grid needs bank
-straps that cross the turned supply pins (M6 over the bank, with vias down
-to M4), and its timing has not been looked at. It is the next floorplan.
+empty. Commit 66b5235 takes this floorplan into the flow, with bank straps
+that cross the turned supply pins (M6 every 2.7 um over the bank, stacked
+vias down to M4; the power grid check passes), the clock buffer of each
+bank in its channel, and the floorplan check rewritten for the turned
+pairs. On the upright stitched placement the new check fails as it
+should::
+
+    FAIL 8 banks, 0 turned R270, each facing a bank turned R90 across a channel
+    FAIL bank keep-outs clear (394 cells inside)
+
+Placement of the turned floorplan
+---------------------------------
+
+``make place`` on commit 66b5235 (same RTL) and the same global-route probe
+on its placement:
+
+================================= =============== =================
+Item                              Banks upright   Banks on their side
+================================= =============== =================
+commit of the flow                d1acaca         66b5235
+area after placement (um2)        11,287          11,279
+``func`` setup WNS at SS (ps)     -14.7           -44.5
+``func`` setup TNS at SS (ns)     -0.67           -11.7
+count-update loop, reg to reg     -14.7           -2.0
+``hclk`` setup WNS at SS (ps)     +635.1          +737.8
+``shift`` setup WNS at SS (ps)    +285.3          +371.5
+global-route probe overflow       1,097           24
+================================= =============== =================
+
+The overflow is gone in practice (16 of the 24 are vertical, on M5), and
+M7 carries 11.4% of its capacity. Setup at placement got worse: the worst
+path now runs from ``u_assign.x_valid`` into ``u_assign.wptr_q``, and more
+endpoints fail, although the loop itself is at -2.0 ps. The placement still
+meets the 5% mark (-50 ps). The clock tree, routing and a sign-off run of
+this floorplan have not been made.

@@ -149,3 +149,23 @@ counts the detailed router's markers.
      - 
      - 11,223
      - ``routing.rst``
+   * - detailed route, banks upright
+     - 22e12c3, flow 63ded90
+     - first pass of detailed routing (stopped in the second)
+     - 
+     - 
+     - 
+     - 1,196
+     - 56,800
+     - 
+     - ``routing.rst``
+   * - placement, banks on their side
+     - 22e12c3, flow 66b5235
+     - placement
+     - -44.5
+     - -11.7
+     - 
+     - 24 (probe)
+     - 
+     - 11,279
+     - ``routing.rst``

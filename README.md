@@ -10,17 +10,21 @@ a beat. It is one flat ASAP7 block at 1.0 GHz, with its registers behind a
 ![layout](runs/layout.png)
 
 **Status: not signed off.** The RTL, testbench, reference and protocol models are
-complete, and the whole flow has run on the frozen RTL through placement,
-scan stitching, the clock tree and global routing. The design misses setup
-at SS by 48 ps after the clock tree and by 119 ps on global routes, where
-the columns of banks block the west-east data flow; the insertion delay is
-2.3 ps over its cap. No whole sign-off run has been made yet, so DRC, LVS,
-extracted timing, power and the sign-off drop are not measured.
+complete, and the RTL is frozen at commit 22e12c3. The flow ran through
+placement, the clock tree and global routing with the banks upright
+(flow d1acaca): setup missed by 48 ps after the tree and by 119 ps on
+global routes, and detailed routing did not converge (56,800 violations
+after its first pass), because the columns of banks blocked the west-east
+data flow. The floorplan now lays the banks on their side (flow 66b5235),
+which takes the global-route probe from 1,097 overflows to 24 and places at
+-44.5 ps; its clock tree and routing have not been made. No whole
+sign-off run has been made yet, so DRC, LVS, extracted timing, power and
+the sign-off drop are not measured.
 
-The RTL is frozen at commit 22e12c3. The figures below come from the runs
-named in the last column, on the commit given there, and `runs/` keeps a
-record of each. The picture is the placement of d1acaca. Figures that rest on the bank macros' typical-only timing
-view or on the specification's 4 mW a bank are estimates.
+The figures below come from the runs named in the last column, on the
+commit given there, and `runs/` keeps a record of each. The picture is the
+placement of 66b5235. Figures that rest on the bank macros' typical-only
+timing view or on the specification's 4 mW a bank are estimates.
 
 ## Targets against results
 
@@ -32,46 +36,43 @@ view or on the specification's 4 mW a bank are estimates.
 | coverage | 90% of lines and branches | 100% (781 lines, 243 branches) | `signoff --only coverage` on 22e12c3 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (one more equivalent) | `signoff --only mutants` on 22e12c3 |
 | cells | about 50,000 (limit 100,000) | 57,469 at synthesis, 70,380 after the clock tree | `runs/clock_tree.rst` |
-| outline | 1.5:1 at 52% starting utilisation | 170.10 x 113.40 um core, 52.1% | `scripts/check_floorplan.tcl` on d1acaca |
+| outline | 1.5:1 at 52% starting utilisation | 170.10 x 113.40 um core, 52.1% | `scripts/check_floorplan.tcl` on 66b5235, in CI |
 | pins | ingress west, egress east, AHB, clocks and scan south, M4 to M6 | all 1,356 as specified | same |
 | SLVT share | at most 35% of cells | 24.1% at synthesis; not counted after repair | synthesis report |
-| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | -14.7 ps at placement (ideal clocks), -48.3 ps after the clock tree, -119.3 ps on global routes; **not met** | `runs/clock_tree.rst`, `runs/routing.rst` |
-| fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +635 ps at placement | `runs/clock_tree.rst` |
-| scan shift, SS | 100 MHz | +285 ps at placement | same |
-| hold, FF | 10 ps uncertainty | +4.9 ps on global routes | `runs/routing.rst` |
-| core insertion delay | at most 350 ps at SS, every sink | 352.3 ps (a gated key register); **not met** | `runs/clock_tree.rst` |
-| static IR drop | 2.4% at workload power (3% at 1.25 times) | estimate at placement 1.87% VDD, 1.95% VSS; sign-off figure not measured | `runs/placement_repair.rst` |
+| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | banks on their side (66b5235): -44.5 ps at placement; banks upright (d1acaca): -14.7 ps at placement, -48.3 ps after the clock tree, -119.3 ps on global routes; **not met** | `runs/routing.rst`, `runs/clock_tree.rst` |
+| fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +738 ps at placement (66b5235) | `runs/routing.rst` |
+| scan shift, SS | 100 MHz | +372 ps at placement (66b5235) | `runs/routing.rst` |
+| hold, FF | 10 ps uncertainty | +4.9 ps on global routes, banks upright | `runs/routing.rst` |
+| core insertion delay | at most 350 ps at SS, every sink | 352.3 ps (a gated key register), banks upright; **not met** | `runs/clock_tree.rst` |
+| static IR drop | 2.4% at workload power (3% at 1.25 times) | estimate at placement with the banks upright 1.87% VDD, 1.95% VSS; not estimated on their side; sign-off figure not measured | `runs/placement_repair.rst` |
 | signal layers | M1 to M7; M8 and M9 supply only | router held to M2 to M7 | `scripts/check_floorplan.tcl` |
-| routing | no overflow, no DRC | 1,196 global-route overflows; detailed routing not finished | `runs/routing.rst` |
-| port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` on the stitched d1acaca placement |
-| crossings, structure | every crossing listed | crossings pass; structure passes once `htrans[0]` is allowed | `signoff --only crossings,structure` on the stitched placement |
+| routing | no overflow, no DRC | banks upright: 1,196 global-route overflows, 56,800 violations after the first detailed pass (stopped); banks on their side: 24 on the global-route probe of the placement | `runs/routing.rst` |
+| port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` on the stitched 66b5235 placement, in CI |
+| crossings, structure | every crossing listed; no unread input | crossings pass; structure found only the unread `htrans[0]`, since allowed with its reason and not run again | `signoff --only crossings,structure` on the stitched d1acaca placement |
 
 ## What is open
 
-- Setup at SS: -119.3 ps on global routes after repair, 2,379 failing
-  endpoints (`signoff/pending`). The count-update loop and the wide
+- The floorplan with the banks on their side (66b5235) has been placed and
+  probed at global route only. Its clock tree, routing, drop estimate and a
+  whole sign-off run are the next work.
+- Setup at SS: -44.5 ps at placement on the current floorplan (11.7 ns of
+  TNS, worst from `u_assign.x_valid` into the loop's `wptr_q`); with the
+  banks upright it reached -48.3 ps after the clock tree and -119.3 ps on
+  global routes (`signoff/pending`). The count-update loop and the wide
   registers that the loop's `take` and the match stage's `beat_ready` load
-  (`u_assign.lane_record`, `u_match.match_record`) lose about 70 ps to the
-  tree's 81 ps of skew, and more to the detours around the banks.
-- Routing: 1,196 global-route overflows, nearly all horizontal over the
-  inner columns of banks. The banks stand 33.6 um tall across the west-east
-  data flow, and over a bank only M6 runs east-west. A trial with the
-  banks turned on their side left 11 overflows where the committed
-  floorplan leaves 1,097 on the same probe (`runs/routing.rst`); its
-  power grid for the turned bank pins is still to be written, so it is not
-  in the flow yet.
-- The clock tree's insertion delay is 352.3 ps against 350 ps. Four delay
+  (`u_assign.lane_record`, `u_match.match_record`) lost about 70 ps to the
+  tree's 81 ps of skew.
+- The clock tree's insertion delay was 352.3 ps against 350 ps. Four delay
   buffers ahead of the ungated registers balance them with the gated
   branches.
 - No whole sign-off run yet: DRC, LVS, extracted timing, power, the
   sign-off drop, gate-level simulation and equivalence of the final netlist
   are not measured, and the project's own final checks (scan shift, target
   check, IR map) have not run on a routed design. `scripts/x_check_sim`
-  passes on the frozen RTL.
-- The static drop is an estimate from a placed database with every input
-  toggling at 0.5 and the banks at their Liberty power.
+  passes on the frozen RTL. `make signoff` is written but has not run to
+  its end.
 - In `shift` mode OpenSTA leaves the registers behind clock gates untimed,
-  because an ICG with SE at 1 passes no rising edge there (2,718
+  because an ICG with SE at 1 passes no rising edge there (about 2,700
   unconstrained endpoints in the placement report); sign-off times them.
 - A stream of one key whose warps do not start on beat boundaries runs at
   32 threads in five cycles, because the first read of a filled warp must
