@@ -119,6 +119,13 @@ count-update loop, reg to reg     -14.7           -2.0
 global-route probe overflow       1,097           24
 ================================= =============== =================
 
+``make ir`` on this placement (the same estimate as in
+``placement_repair.rst``) read 2.32% on VDD and 2.33% on VSS at 1x, against
+1.87% and 1.95% with the banks upright, still under 2.4%. The worst spots lie
+just south of bank 4, at (112.9, 20.3) um, and in the south-west corner. The
+die grew to 172.26 x 115.56 um with the frozen RTL's area, so the bump feed
+points in ``signoff/savannah_ser.bumps.toml`` were generated again.
+
 The overflow is gone in practice (16 of the 24 are vertical, on M5), and
 M7 carries 11.4% of its capacity. Setup at placement got worse: the worst
 path now runs from ``u_assign.x_valid`` into ``u_assign.wptr_q``, and more
