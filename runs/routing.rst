@@ -132,3 +132,18 @@ path now runs from ``u_assign.x_valid`` into ``u_assign.wptr_q``, and more
 endpoints fail, although the loop itself is at -2.0 ps. The placement still
 meets the 5% mark (-50 ps). The clock tree, routing and a sign-off run of
 this floorplan have not been made.
+
+Clock tree of the turned floorplan
+----------------------------------
+
+``make cts`` on 66b5235 (four threads)::
+
+    tree: clk insertion at SS 374.7 ps (worst sink u_match.match_record[143]$_DFFE_PP_/CLK), banks 326.8 ps, spread 104.0 ps
+    tree slow: setup WNS -115.2 ps TNS -147911.0 ps, hold WNS -83.1 ps TNS -38600.2 ps
+    tree fast: setup WNS 215.3 ps TNS 0.0 ps, hold WNS -66.9 ps TNS -38627.7 ps
+
+The tree is 22 ps longer and 23 ps wider than with the banks upright
+(352.3 ps, 81 ps), and setup before repair is 27 ps worse (-115.2 against
+-88.0 ps). Routability was bought with timing, so the next runs must win
+the skew back: the ungated registers still sit behind the delay buffers
+that match the gated branches.

@@ -169,3 +169,13 @@ counts the detailed router's markers.
      - 
      - 11,279
      - ``routing.rst``
+   * - clock tree, banks on their side
+     - 22e12c3, flow 66b5235
+     - clock tree, before repair
+     - -115.2
+     - -147.9
+     - -83.1 at SS
+     - 
+     - 
+     - 
+     - ``routing.rst``

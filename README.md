@@ -43,7 +43,7 @@ timing view or on the specification's 4 mW a bank are estimates.
 | fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +738 ps at placement (66b5235) | `runs/routing.rst` |
 | scan shift, SS | 100 MHz | +372 ps at placement (66b5235) | `runs/routing.rst` |
 | hold, FF | 10 ps uncertainty | +4.9 ps on global routes, banks upright | `runs/routing.rst` |
-| core insertion delay | at most 350 ps at SS, every sink | 352.3 ps (a gated key register), banks upright; **not met** | `runs/clock_tree.rst` |
+| core insertion delay | at most 350 ps at SS, every sink | 374.7 ps with the banks on their side (66b5235), 352.3 ps upright; **not met** | `runs/routing.rst`, `runs/clock_tree.rst` |
 | static IR drop | 2.4% at workload power (3% at 1.25 times) | estimate at placement, banks on their side: 2.32% VDD, 2.33% VSS (upright: 1.87%, 1.95%); sign-off figure not measured | `runs/routing.rst`, `runs/placement_repair.rst` |
 | signal layers | M1 to M7; M8 and M9 supply only | router held to M2 to M7 | `scripts/check_floorplan.tcl` |
 | routing | no overflow, no DRC | banks upright: 1,196 global-route overflows, 56,800 violations after the first detailed pass (stopped); banks on their side: 24 on the global-route probe of the placement | `runs/routing.rst` |
@@ -52,9 +52,11 @@ timing view or on the specification's 4 mW a bank are estimates.
 
 ## What is open
 
-- The floorplan with the banks on their side (66b5235) has been placed and
-  probed at global route only. Its clock tree, routing and a whole sign-off
-  run are the next work.
+- The floorplan with the banks on their side (66b5235) has been placed,
+  probed at global route and given its clock tree, whose insertion delay is
+  374.7 ps (104 ps of spread) and whose setup before repair is -115.2 ps,
+  both worse than with the banks upright. Winning the skew back, routing and
+  a whole sign-off run are the next work.
 - Setup at SS: -44.5 ps at placement on the current floorplan (11.7 ns of
   TNS, worst from `u_assign.x_valid` into the loop's `wptr_q`); with the
   banks upright it reached -48.3 ps after the clock tree and -119.3 ps on
