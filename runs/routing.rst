@@ -142,6 +142,13 @@ Clock tree of the turned floorplan
     tree slow: setup WNS -115.2 ps TNS -147911.0 ps, hold WNS -83.1 ps TNS -38600.2 ps
     tree fast: setup WNS 215.3 ps TNS 0.0 ps, hold WNS -66.9 ps TNS -38627.7 ps
 
+After repair (20 setup moves, hold to its 3,000-move bound)::
+
+    repaired slow: setup WNS -89.8 ps TNS -93433.6 ps, hold WNS 16.7 ps TNS 0.0 ps
+    repaired fast: setup WNS 214.7 ps TNS 0.0 ps, hold WNS 4.5 ps TNS 0.0 ps
+
+The design then held 69,178 cells and 11,941 um2.
+
 The tree is 22 ps longer and 23 ps wider than with the banks upright
 (352.3 ps, 81 ps), and setup before repair is 27 ps worse (-115.2 against
 -88.0 ps). Routability was bought with timing, so the next runs must win

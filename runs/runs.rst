@@ -179,3 +179,13 @@ counts the detailed router's markers.
      - 
      - 
      - ``routing.rst``
+   * - clock tree, banks on their side
+     - 22e12c3, flow 66b5235
+     - clock tree and repair
+     - -89.8
+     - -93.4
+     - +4.5 at FF
+     - 
+     - 
+     - 11,941
+     - ``routing.rst``

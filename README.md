@@ -39,7 +39,7 @@ timing view or on the specification's 4 mW a bank are estimates.
 | outline | 1.5:1 at 52% starting utilisation | 170.10 x 113.40 um core, 52.1% | `scripts/check_floorplan.tcl` on 66b5235, in CI |
 | pins | ingress west, egress east, AHB, clocks and scan south, M4 to M6 | all 1,356 as specified | same |
 | SLVT share | at most 35% of cells | 24.1% at synthesis; not counted after repair | synthesis report |
-| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | banks on their side (66b5235): -44.5 ps at placement; banks upright (d1acaca): -14.7 ps at placement, -48.3 ps after the clock tree, -119.3 ps on global routes; **not met** | `runs/routing.rst`, `runs/clock_tree.rst` |
+| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | banks on their side (66b5235): -44.5 ps at placement, -89.8 ps after the clock tree; banks upright (d1acaca): -14.7 ps at placement, -48.3 ps after the clock tree, -119.3 ps on global routes; **not met** | `runs/routing.rst`, `runs/clock_tree.rst` |
 | fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +738 ps at placement (66b5235) | `runs/routing.rst` |
 | scan shift, SS | 100 MHz | +372 ps at placement (66b5235) | `runs/routing.rst` |
 | hold, FF | 10 ps uncertainty | +4.9 ps on global routes, banks upright | `runs/routing.rst` |
@@ -54,8 +54,8 @@ timing view or on the specification's 4 mW a bank are estimates.
 
 - The floorplan with the banks on their side (66b5235) has been placed,
   probed at global route and given its clock tree, whose insertion delay is
-  374.7 ps (104 ps of spread) and whose setup before repair is -115.2 ps,
-  both worse than with the banks upright. Winning the skew back, routing and
+  374.7 ps (104 ps of spread) and after whose repair setup is -89.8 ps
+  (hold met), both worse than with the banks upright. Winning the skew back, routing and
   a whole sign-off run are the next work.
 - Setup at SS: -44.5 ps at placement on the current floorplan (11.7 ns of
   TNS, worst from `u_assign.x_valid` into the loop's `wptr_q`); with the
