@@ -15,8 +15,8 @@ cts: $(FLOW_BUILD)/6_cts.odb
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/inputs/cts.sha256
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_cts.log flow/scripts/cts.tcl
 
-# Global and detailed routing, the longest stage, on eight threads
-ROUTE_THREADS := 8
+# Global and detailed routing, the longest stage, on twelve threads
+ROUTE_THREADS := 12
 $(eval $(call flow_stamp,route,$(FLOW_BUILD)/6_cts.odb flow/scripts/route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_cts.odb))
 route: $(FLOW_BUILD)/7_route.odb
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/inputs/route.sha256

@@ -61,7 +61,9 @@ repair_antennas -iterations 5
 check_placement -verbose
 
 # Detailed route
-detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
+# Forty passes bound the run. Past about twenty the router only circles a few stubborn markers,
+# and those are left to the ECO stage.
+detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 40 -verbose 1
 check_antennas -report_file $reports/7_antennas.rpt
 if {![design_is_routed]} {
   error "nets left unrouted"
