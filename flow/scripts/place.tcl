@@ -19,11 +19,12 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_en \
 # Flush controller beside the assign stage
 # Left free, the placer drew the flush controller's registers east towards the egress, 60 um from
 # the assign stage that takes its read choice in the same cycle, and the path between them was the
-# worst of the block (-74.0 ps after repair). Its registers are held in the middle of the corridor
-# between the rows of banks, just west of the die centre, and its logic follows them (-28.3 ps on
-# a trial placement, -58.2 ps on a clean build). The placer keeps every other cell out of the
-# region, which therefore stands mostly empty; cut to 12 um by 10 um, it made global placement
-# diverge (GPL-0305).
+# worst of the block (-74.0 ps after repair). A first global placement holds the registers in the
+# middle of the corridor between the rows of banks, just west of the die centre. The placer keeps
+# every other cell out of a region, so that placement packs the rest of the core to 68%. The
+# registers are therefore fixed where they landed, and the whole design is placed again without
+# the region (+20.7 ps after repair, against -58.2 ps with the region alone). Regions cut to
+# 12 um by 10 um and 20 um by 16 um made global placement diverge (GPL-0305, GPL-0307).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -51,8 +52,24 @@ foreach inst [$block getInsts] {
 }
 puts "flush controller: [llength [$flush_group getInsts]] registers held in its region"
 
-# Global placement
+# Global placement, first with the region, then again with its registers fixed
 global_placement -timing_driven -density 0.65
+set flush_registers [$flush_group getInsts]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getGroup] eq "NULL" && ![string match {input*} [$inst getName]] \
+      && ![string match {output*} [$inst getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+foreach inst $flush_registers {
+  $inst setPlacementStatus FIRM
+}
+odb::dbGroup_destroy $flush_group
+odb::dbRegion_destroy $flush_region
+global_placement -timing_driven -density 0.65
+foreach inst $flush_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # Electrical repair
 estimate_parasitics -placement
