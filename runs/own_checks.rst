@@ -27,8 +27,22 @@ The same netlist unchanged passes, in 9 minutes::
     IR MAP FAIL: worst 3.57% against 3.0%
 
 ``scripts/check_targets.tcl`` with no final database fails on the missing
-file before it measures anything. It has not yet been run on a routed
-design, so none of its measurements has been seen to fail.
+file before it measures anything. None of its measurements has been seen
+to fail.
+
+Its first run on a routed design (36e4213) read 231.7 ps of insertion
+delay, although the finish stage's own report showed 298 ps at one flush
+register. The script extracted the wiring but never read it back, so the
+timer saw no wire at all. It now writes the SPEF and reads it, and on the
+same layout reads::
+
+    PASS SLVT 14058 of 67884 cells, 20.7% (at most 35%)
+    PASS clk insertion at SS 321.1 ps at u_regs.counter[74]$_SDFFE_PP0N_/CLK, banks 280.8 ps, over 9707 sinks (at most 350 ps, 0 without arrival)
+    CHECK TARGETS PASS
+
+``scripts/scan_shift_sim`` passes on that layout's final netlist
+(``SCAN SHIFT PASS: 8 chains``), and ``scripts/x_check_sim`` on the RTL
+(``X-CHECK PASS: 2000 cycles after reset, no control output unknown``).
 
 ``scripts/check_floorplan.tcl`` fails on the turned placement of 66b5235
 (``routing.rst``).

@@ -156,7 +156,11 @@ verdict [expr {$in_nets && ![llength $high_nets]}] "signal and clock wiring on M
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+# The timer takes extracted wires only once they are read back as SPEF.
 extract_parasitics -ext_model_file $::env(ASAP7_DIR)/rcx_patterns.rules
+file mkdir $build/objects
+write_spef $build/objects/check_targets.spef
+read_spef $build/objects/check_targets.spef
 sta::worst_slack -max
 set sinks [lsort -unique [concat [all_registers -clock clk -clock_pins] [get_pins {*/rclk */wclk}]]]
 set worst 0.0
