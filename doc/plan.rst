@@ -352,15 +352,18 @@ then lie broadside to the M4 tracks, and the detailed router found no
 access to pins within 0.072 um (the wide-metal spacing) of the ends of the
 bank's own M4 supply pins.
 
-The flush controller's registers are held in a region of the corridor
+The flush controller's registers are placed in a region of the corridor
 40 um wide, from 26 um west of the die centre to 14 um east of it. The
 assign stage takes the controller's read choice in the same cycle (a slot
 is live only until its read), and left free the placer drew the controller
 60 um east towards the egress, so that the path from ``u_flush.full_q``
 into ``u_assign.count_q`` and ``unread_q`` was the worst of the block. The
-placer keeps every other cell out of a region, so this one stands mostly
-empty and the rest of the core is packed the tighter. A region cut to the
-registers' own size made global placement diverge.
+placer keeps every other cell out of a region, so the design is placed
+twice. The first global placement puts the registers inside the region,
+and the second places every other cell afresh around them, fixed where
+they landed, without the region. A region cut to the registers' own size
+made global placement diverge, and the region alone left the rest of the
+core packed to 68%.
 
 Power grid and drop
 -------------------

@@ -364,3 +364,43 @@ global placement diverge on its first attempt::
 
 The region's overflow stood at 1.18 from the start, so the flow keeps the
 large region for now.
+
+Full route of the region placement
+----------------------------------
+
+``make route`` ran to the end on commit 36e4213 (RTL 22e12c3; floorplan,
+placement and clock tree as in a2e02c3, with the flush region and the
+clock rule that doubles only the spacing), with twelve threads, from 02:41
+to 06:52. Global route left 72 overflows (71 on M6 over the banks), and
+timing on the global routes stood at::
+
+    global route slow: setup WNS -129.2 ps TNS -143527.3 ps, hold WNS -1.8 ps TNS -4.5 ps
+    repaired slow: setup WNS -106.2 ps TNS -119331.4 ps, hold WNS 25.1 ps TNS 0.0 ps
+    repaired fast: setup WNS 199.1 ps TNS 0.0 ps, hold WNS 2.1 ps TNS 0.0 ps
+
+Detailed routing took 3 h 47 min and ended clean after 17 passes, with no
+antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 35:53:43, elapsed time = 03:46:34, memory = 13622.37 (MB), peak = 16114.59 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+===== ====================== ============ ==========
+Pass  Kind                   Violations   Minutes
+===== ====================== ============ ==========
+0     optimization           50,753       35
+1     optimization           16,406       46
+2     optimization           14,769       42
+3     optimization           2,029        29
+4     optimization           693          11
+5-10  optimization           337 to 42    37
+11-13 guides tiles           33 to 29     7
+14    stubborn tiles         4            14
+15-16 guides, stubborn tiles 0            4
+===== ====================== ============ ==========
+
+The first three passes, on the densest part of the core, took two thirds of
+the time. The last 29 markers, M2 to M4 shorts and end-of-line spacing,
+cleared only in the stubborn-tile passes. The earlier runs of this file
+were stopped in their second pass, where this one still had 16,406
+markers, so their counts did not show that the router would converge.

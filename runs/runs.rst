@@ -259,3 +259,33 @@ counts the detailed router's markers.
      - 22,053
      - 
      - ``routing.rst``
+   * - full route, flush region
+     - 22e12c3, flow 36e4213
+     - global and detailed route, finish, sign-off
+     - -141.9
+     - -155.9
+     - -2.9 at FF
+     - 72
+     - 0
+     - 12,077
+     - ``routing.rst``
+   * - second placement around the flush registers
+     - 22e12c3, flow c745fa4
+     - placement (CI's clean build)
+     - +20.2
+     - 
+     - 
+     - 
+     - 
+     - 11,174
+     - ``flush_placement.rst``
+   * - second placement, clock tree and global route (scratch)
+     - 22e12c3, flow c745fa4, three threads
+     - clock tree, global route and repair
+     - -36.6
+     - -15.1
+     - +4.7 at FF
+     - 84
+     - 
+     - 
+     - ``flush_placement.rst``

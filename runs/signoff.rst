@@ -1,0 +1,94 @@
+First whole sign-off run
+========================
+
+``signoff run signoff/savannah_ser.toml -j 8`` read the routed layout of
+flow commit 36e4213 (RTL 22e12c3) after ``make finish``, from a checkout of
+that commit. It started at 06:58 with the pending list of that commit, which
+still named routing and not electrical. The layout is the region-only
+placement of ``routing.rst``, not the second placement of
+``flush_placement.rst``.
+
+Results
+-------
+
+======================= ======== =============================================================
+Check                   Result   Figures and notes
+======================= ======== =============================================================
+lock                    PASS
+design, size, structure PASS     the unread ``htrans[0]`` is allowed with its reason
+bench                   PASS     16 items
+coverage, mutants       PASS     10 mutants set aside by rule and redrawn
+gatesim                 PASS     synthesised and final netlists, 24 items
+equiv                   PASS     final against synthesised netlist, ``scan_en`` at 0
+crossings               PASS     6 items
+placement, macros, grid PASS
+parasitics, corners     PASS
+power                   PASS     activity from the workload on the final netlist
+ir                      PASS     see below
+lvs                     PASS     metal and vias traced to the cells' pins; banks as black boxes
+drc                     PASS     44 of 216 windows; 59,140 markers in 16 rules that stock blocks
+                                 also break, not judged
+routing                 FAIL     router's checker clean; failed only on the pending row for
+                                 routing, which nothing failed under any more
+electrical              FAIL     slew over 0.32 ns at 111 pins at SS (worst 0.386 ns), 57 at
+                                 TT, 64 at FF; not on the pending list of that commit
+slack                   OPEN     setup at SS in ``func`` -141.9 ps, 2,345 of 20,258
+                                 endpoints; hold at FF -2.9 ps at two endpoints
+rtl                     FAIL     2,549 of 8,702 registers' next states and 35 of 1,168 bank
+                                 inputs differ from the RTL
+======================= ======== =============================================================
+
+The tool's lines for the misses::
+
+    fail slew/func/SS: 111 pins over; worst _100225_/A 0.3859 ns (at most 0.32), _083974_/B 0.3786 ns (at most 0.32)
+    fail setup/func/SS: -0.14194 ns (at least 0), u_flush.full_q[8]$_SDFF_PN0_/QN to u_assign.count_q[0][30]$_SDFFCE_PN0P_/D; 2345 of 20258 endpoints miss, by 155.9 ns in all
+    fail hold/func/FF: -0.002923 ns (at least 0), u_ingress.gen_entry[0].u_entry.q[524]$_DFF_P_/QN to u_match.match_hint[10]$_DFFE_PP_/D; 2 of 20258 endpoints miss, by 0.003024 ns in all
+    fail registers: 2549 of 8702 registers' next states differ from the RTL: u_assign.lane_hint[1][0], ...
+    fail macros: 35 of 1168 macro inputs differ from the RTL: u_bank_7.u_ram/raddr_in[6], ...
+    note: 1270 registers of the RTL have no partner: u_match.m_key[7][14], ...
+    note: 1207 registers of the final netlist have no partner: u_assign.count_q[0][0], ...
+
+Static drop
+-----------
+
+Sign-off's drop passed, with VDD fed at 156 and VSS at 166 points of the
+bump pads. ``scripts/ir_map.py`` on its voltage files, at 1.25 times the
+workload's power::
+
+    VDD: worst 16.91 mV (2.42% of 0.7 V) at (8.6, 16.5) um, mean 4.25 mV over 307907 pins
+    VSS: worst 16.24 mV (2.32% of 0.7 V) at (149.8, 112.9) um, mean 4.13 mV over 307907 pins
+    IR MAP PASS: worst 2.42% against 3.0%
+
+The banks' power is the specification's 4 mW each, so these figures are
+estimates.
+
+Diagnosis
+---------
+
+Setup is the region-only placement's, as on its global routes (-106.2 ps
+after repair, ``routing.rst``). The second placement is the fix in hand.
+
+The slew misses and the two hold misses appear on the extracted wires of
+the routed design. The route stage repairs both on global-route estimates
+only, and nothing repairs them after detailed routing. The ECO stage is
+where they belong, and it has no slew repair yet.
+
+The ``rtl`` check pairs registers by name. The synthesised netlist names the
+bits of an unpacked array by their place in the flattened array (for
+example ``u_assign.count_q[0][30]`` for one bit of the sixteen 5-bit counts),
+while the check's reading of the RTL names them by element and bit, so
+1,270 registers of the RTL and 1,207 of the netlist find no partner. The
+registers that they feed then differ. ``equiv`` (synthesised against final
+netlist) and ``gatesim`` (the bench on both netlists) pass, which points to
+the pairing rather than to the logic, but this has not been shown: the
+next synthesis must keep the registers' names, and the check must then be
+run again.
+
+Not finished
+------------
+
+The run had not ended when this record was written: the timing audits of
+the constraints (``timing/func/SS/audit.tcl`` and ``timing/shift/SS``) had
+run for over 30 minutes, single-threaded, on the routed netlist. The
+checks that follow them (``clocks``, ``levels``, ``goals``, ``record``) and
+the run's verdict are therefore not recorded here.

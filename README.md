@@ -12,21 +12,23 @@ a beat. It is one flat ASAP7 block at 1.0 GHz, with its registers behind a
 **Status: not signed off.** The RTL, testbench, reference and protocol models are
 complete, and the RTL is frozen at commit 22e12c3. The floorplan spreads
 four upright pairs of banks from west to east, alternately on the south and
-north edges of the core, and holds the flush controller's registers beside
-the assign stage (flow 363d4d7). On a scratch placement with that region,
-pin access passes, global route leaves 56 overflows, the clock tree of SLVT
-buffers has 328.8 ps of insertion delay, and setup misses by 54.0 ps after
-the tree and by 77.7 ps on global routes (hold met). The committed flow's
-own placement, on CI's clean build of e17501f, reads -58.2 ps. Detailed
-routing converges slowly: two passes on those global routes left 22,053
-violations after 85 minutes, and a full route has not been run. There is
-therefore no routed database, no GDS and no whole sign-off run, and DRC,
-LVS, extracted timing, power and the sign-off drop are not measured.
+north edges of the core. Flow commit 36e4213, which holds the flush
+controller's registers in a region beside the assign stage, was taken to a
+routed database and GDS: detailed routing ended with no violation after 17
+passes (3 h 47 min on twelve threads), and the first whole sign-off run
+read that layout. Setup at SS misses by 141.9 ps on extracted wires, hold at
+FF by 2.9 ps at two endpoints, and 111 pins break the slew limit at SS.
+Commit c745fa4 places the design a second time around the flush
+registers, without the region that had packed the rest of the core. That
+placement meets the 20 ps repair margin, and reads -1.9 ps after the clock
+tree and -36.6 ps on global routes after repair, against -64.5 ps and
+-106.2 ps for 36e4213. It has not been routed yet.
 
 The figures below come from the runs named in the last column, on the
 commit given there, and `runs/` keeps a record of each. The picture is the
-placement of 5f3be34, without the flush region. Figures that rest on the bank macros' typical-only
-timing view or on the specification's 4 mW a bank are estimates.
+routed layout of 36e4213 (M2 to M7, with the supply straps on M5 to M7).
+Figures that rest on the bank macros' typical-only timing view or on the
+specification's 4 mW a bank are estimates.
 
 ## Targets against results
 
@@ -35,52 +37,58 @@ timing view or on the specification's 4 mW a bank are estimates.
 | throughput under the workload | 8 threads a cycle each way (locked goal 7.9) | 7.997 in, 7.968 out | `signoff --only bench` on 22e12c3, run `test=workload` |
 | completing beat to egress | at most 16 cycles | 11 | same, run `test=latency` |
 | one-key stream | 8 threads a cycle | 8.0 with warps on beat boundaries, 6.43 otherwise (stated in the interface) | same, run `test=one_key` |
-| coverage | 90% of lines and branches | 100% (781 lines, 243 branches) | `signoff --only coverage` on 22e12c3 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (one more equivalent) | `signoff --only mutants` on 22e12c3 |
-| cells | about 50,000 (limit 100,000) | 57,469 at synthesis, 69,100 after the clock tree (5f3be34) | `runs/routing.rst` |
-| outline | 1.5:1 at 52% starting utilisation | 170.10 x 113.40 um core, 52.1% | `scripts/check_floorplan.tcl` on 5f3be34, in CI |
-| pins | ingress west, egress east, AHB, clocks and scan south, M4 to M6 | all 1,356 as specified | same |
-| SLVT share | at most 35% of cells | 25.5% at synthesis; not counted after repair | synthesis netlist |
-| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | with the flush region: -58.2 ps at placement (CI's clean build of e17501f); on a scratch placement with the region 0.13 um further west, -28.3 ps at placement, -54.0 ps after the clock tree, -77.7 ps on global routes after repair; without the region -178.6 ps on global routes (5f3be34); **not met** | `runs/routing.rst` |
-| fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +663 ps on global routes (5f3be34) | `runs/routing.rst` |
-| hold, FF | 10 ps uncertainty | +4.3 ps on global routes after repair (363d4d7) | `runs/routing.rst` |
-| core insertion delay | at most 350 ps at SS, every sink | 328.8 ps after the clock tree, on placement wires (363d4d7; 304.0 ps on 5f3be34); not measured on routed wires | `runs/routing.rst` |
-| static IR drop | 2.4% at workload power (3% at 1.25 times) | estimate at placement: 1.70% VDD, 1.46% VSS (5f3be34); sign-off figure not measured | `runs/routing.rst` |
-| signal layers | M1 to M7; M8 and M9 supply only | router held to M2 to M7 | `scripts/check_floorplan.tcl` |
-| routing | no overflow, no DRC | 56 global-route overflows on the scratch placement with the flush region, and 58,409 then 22,053 violations after two detailed passes, a quarter of them from the clock wiring rule (since changed); 85,102 after the first pass on 5f3be34 | `runs/routing.rst` |
-| port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` on the stitched 5f3be34 placement, in CI |
-| crossings, structure | every crossing listed; no unread input | crossings pass; structure found only the unread `htrans[0]`, since allowed with its reason and not run again | `signoff --only crossings,structure` on the stitched d1acaca placement |
+| coverage | 90% of lines and branches | 100% (781 lines, 243 branches) | `signoff --only coverage` on 22e12c3; passed again in the whole run |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (one more equivalent) | `signoff --only mutants` on 22e12c3; passed again in the whole run |
+| cells | about 50,000 (limit 100,000) | 57,469 at synthesis, 67,884 in the routed design without fill and taps | `scripts/check_targets.tcl` on 36e4213 |
+| outline | 1.5:1 at 52% starting utilisation | 170.10 x 113.40 um core, 52.1% | `scripts/check_floorplan.tcl` in CI (c745fa4) |
+| pins | ingress west, egress east, AHB, clocks and scan south, M4 to M6 | all 1,356 as specified | same, and `scripts/check_targets.tcl` on the routed design |
+| SLVT share | at most 35% of cells | 20.7% in the routed design | `scripts/check_targets.tcl` on 36e4213 |
+| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | routed: -141.9 ps, 2,345 endpoints (36e4213); second placement: +20.2 ps at placement (CI, c745fa4), -1.9 ps after the clock tree and -36.6 ps on global routes after repair (scratch, c745fa4); **not met** | `runs/signoff.rst`, `runs/flush_placement.rst` |
+| fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | routed: +714.3 ps (36e4213) | sign-off `slack`, `timing/func/SS/setup.rpt` |
+| hold, FF | 10 ps uncertainty | routed: -2.9 ps at two endpoints (36e4213); **not met** | `runs/signoff.rst` |
+| core insertion delay | at most 350 ps at SS, every sink | 321.1 ps on extracted wires, banks 280.8 ps (36e4213) | `scripts/check_targets.tcl` |
+| static IR drop | 2.4% at workload power (3% at 1.25 times) | 2.42% VDD and 2.32% VSS at 1.25 times the workload (estimate: banks at 4 mW) | sign-off `ir` and `scripts/ir_map.py` on 36e4213 |
+| slew, capacitance, fanout | the kit's limits | slew over 0.32 ns at 111 pins at SS (worst 0.386 ns); **not met** | `runs/signoff.rst` |
+| signal layers | M1 to M7; M8 and M9 supply only | no signal above M7 | `scripts/check_targets.tcl` and sign-off `routing` on 36e4213 |
+| routing, DRC, LVS | no overflow, no DRC, clean LVS | router clean after 17 passes; sign-off's DRC and LVS pass | `runs/routing.rst`, `runs/signoff.rst` |
+| equivalence | final netlist equal to the RTL | final equal to synthesised netlist; the RTL comparison fails on 2,549 registers, most likely by their names; **open** | `runs/signoff.rst` |
+| gate-level simulation | the bench on both netlists | passes on the synthesised and final netlists; scan shift through all eight chains passes on the final netlist | sign-off `gatesim`, `scripts/scan_shift_sim` on 36e4213 |
+| port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` on the stitched placement, in CI (c745fa4) |
+| crossings, structure | every crossing listed; no unread input | pass | whole sign-off run on 36e4213 |
 
 ## What is open
 
-- Detailed routing. On the staggered floorplan (5f3be34) the first pass
-  left 85,102 violations after 77 minutes. On the scratch placement with the
-  flush region two passes left 58,409 and then 22,053 (85 minutes on twelve
-  threads), so the router converges, but a full route has not been run.
-  Of the 22,053, 5,478 were "Rect Only" on M5 from the clock wiring rule's
-  double width, which now doubles only the spacing; most of the rest lie
-  east of the corridor's middle, where the empty flush region had packed
-  the cells.
-- Setup at SS: -54.0 ps after the clock tree and -77.7 ps on global routes
-  after repair on the scratch placement with the flush region; the committed
-  flow's placement read -58.2 ps against that scratch placement's -28.3 ps.
-  That 40 um by 44 um region stood empty apart from the controller's
-  registers, because the placer keeps other cells out of a region, and the
-  rest of the core was packed the tighter. Cut to 12 um by 10 um where the
-  registers gathered, the region made global placement diverge (GPL-0305),
-  so the large one stays until the controller's registers are placed
-  another way. Holding the flush controller beside the assign
-  stage took the worst path from the controller into `u_assign.count_q`
-  and `unread_q` from -178.6 ps to there; the worst endpoints are now the
-  assign stage's inputs from the match stage (`u_assign.lane_onehot`).
-- No GDS and no whole sign-off run: DRC, LVS, extracted timing, power, the
-  sign-off drop, gate-level simulation and equivalence of the final netlist
-  are not measured, and the project's own final checks (scan shift, target
-  check, IR map) have not run on a routed design. The scan shift simulation
-  passes on the clock-tree netlist of 5f3be34, and each own check fails on
-  its bad input in `tests/cases` (`make check-cases`). The finish stage's
-  fill and stream steps were run on an unrouted copy of the clock-tree
-  database, and the GDS was written with the banks as empty cells.
+- Setup at SS. The routed design of 36e4213 misses by 141.9 ps on
+  sign-off's extracted wires, at 2,345 endpoints, on the path from the
+  flush controller's `full_q` into the assign stage's `count_q`. The flush
+  region of that flow stood empty apart from the controller's registers,
+  because the placer keeps other cells out of a region, and packed the
+  rest of the core to 68%. Commit c745fa4 fixes the registers where the
+  region put them and places the whole design again without it
+  (`runs/flush_placement.rst`). On scratch runs of that script, setup reads
+  -1.9 ps after the clock tree and -36.6 ps on global routes after repair,
+  and CI's clean build meets the 20 ps margin at placement (+20.2 ps). The
+  new placement has not been routed. The clock tree spreads its sinks over
+  87 to 97 ps, and on the worst paths the launching register is clocked up
+  to 68 ps after the capturing one, so the tree is the next place to look.
+- Hold at FF misses by 2.9 ps at two endpoints of the routed design, and
+  111 pins break the 0.32 ns slew limit at SS (worst 0.386 ns). The route
+  stage repairs both on global routes only, and the ECO stage has no slew
+  repair yet.
+- Sign-off's comparison of the final netlist with the RTL fails on 2,549
+  of 8,702 registers. Synthesis names the bits of unpacked arrays by their
+  place in the flattened array (`u_assign.count_q[0][30]`), so 1,270
+  registers of the RTL find no partner by name, and the registers that
+  they feed then differ. The comparison of the final netlist with the
+  synthesised one and the bench on both netlists pass. The next synthesis
+  must keep the registers' names before the check is run again.
+- The first whole sign-off run read the routed layout of 36e4213, and what
+  it found is in `runs/signoff.rst`. The project's own checks passed on
+  that layout: target check (insertion delay 321.1 ps at SS, SLVT 20.7%),
+  scan shift through all eight chains, the IR map (2.42% at 1.25 times the
+  workload) and the four-state check on the RTL. Until this run, the target check
+  read the insertion delay without the extracted wires (231.7 ps on the
+  same layout), which is now fixed (`runs/own_checks.rst`).
 - The banks were tried on their side (66b5235). Detailed routing then found
   no access to the banks' pins (`runs/routing.rst`), so they stand upright
   again.
