@@ -36,6 +36,12 @@ slack                   OPEN     setup at SS in ``func`` -141.9 ps, 2,345 of 20,
                                  endpoints; hold at FF -2.9 ps at two endpoints
 rtl                     FAIL     2,549 of 8,702 registers' next states and 35 of 1,168 bank
                                  inputs differ from the RTL
+exceptions, constrained PASS     each took about 30 minutes
+sdc                     PASS
+clocks                  FAIL     clock slew at TT 63.9 ps against 60 ps at 22 pins
+goals                   PASS     4 items
+record                  ERROR    no row in ``runs/signoff.csv``
+levels, faults          N/A      no hardened block; no fault listed
 ======================= ======== =============================================================
 
 The tool's lines for the misses::
@@ -84,11 +90,24 @@ the pairing rather than to the logic, but this has not been shown: the
 next synthesis must keep the registers' names, and the check must then be
 run again.
 
-Not finished
-------------
+Verdict
+-------
 
-The run had not ended when this record was written: the timing audits of
-the constraints (``timing/func/SS/audit.tcl`` and ``timing/shift/SS``) had
-run for over 30 minutes, single-threaded, on the routed netlist. The
-checks that follow them (``clocks``, ``levels``, ``goals``, ``record``) and
-the run's verdict are therefore not recorded here.
+The run ended at 07:44, after 46 minutes::
+
+    SIGNOFF FAIL savannah_ser (not signed off): 23 passed; failed: rtl, routing, clocks, electrical, record; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The constraint audits (``exceptions``, ``constrained``, ``sdc``) passed,
+but took 30 minutes each on the routed netlist. Two more checks failed
+after the table above was drawn up::
+
+    fail slew/func/TT: 63.936 ps (at most 60), u_ingress.gen_entry[0].u_entry.q[514]$_DFF_P_/CLK; 22 of 9768 pins over
+    error run: runs/signoff.csv has no row for savannah_ser: run once with --record, and commit it
+
+The clock slew miss lies at the typical corner, which the flow does not
+load: the tree is built and repaired at SS and FF. The run's figures
+include 116.08 mW of power under the workload, with the banks at the
+specification's 4 mW each, against the plan's first estimate of 59 mW. The
+drop still passes at that power. ``signoff/pending`` now lists slack,
+electrical, clocks, rtl and record with their figures, and no longer lists
+routing.

@@ -16,8 +16,9 @@ north edges of the core. Flow commit 36e4213, which holds the flush
 controller's registers in a region beside the assign stage, was taken to a
 routed database and GDS: detailed routing ended with no violation after 17
 passes (3 h 47 min on twelve threads), and the first whole sign-off run
-read that layout. Setup at SS misses by 141.9 ps on extracted wires, hold at
-FF by 2.9 ps at two endpoints, and 111 pins break the slew limit at SS.
+read that layout (SIGNOFF FAIL, 23 checks passed). Setup at SS misses by
+141.9 ps on extracted wires, hold at FF by 2.9 ps at two endpoints, and
+111 pins break the slew limit at SS.
 Commit c745fa4 places the design a second time around the flush
 registers, without the region that had packed the rest of the core. That
 placement meets the 20 ps repair margin, and reads -1.9 ps after the clock
@@ -48,7 +49,8 @@ specification's 4 mW a bank are estimates.
 | hold, FF | 10 ps uncertainty | routed: -2.9 ps at two endpoints (36e4213); **not met** | `runs/signoff.rst` |
 | core insertion delay | at most 350 ps at SS, every sink | 321.1 ps on extracted wires, banks 280.8 ps (36e4213) | `scripts/check_targets.tcl` |
 | static IR drop | 2.4% at workload power (3% at 1.25 times) | 2.42% VDD and 2.32% VSS at 1.25 times the workload (estimate: banks at 4 mW) | sign-off `ir` and `scripts/ir_map.py` on 36e4213 |
-| slew, capacitance, fanout | the kit's limits | slew over 0.32 ns at 111 pins at SS (worst 0.386 ns); **not met** | `runs/signoff.rst` |
+| slew, capacitance, fanout | the kit's limits | slew over 0.32 ns at 111 pins at SS (worst 0.386 ns), clock slew 63.9 ps against 60 ps at 22 pins at TT; **not met** | `runs/signoff.rst` |
+| power under the workload | (feeds the drop) | 116.08 mW, estimate with the banks at 4 mW | sign-off `power` on 36e4213 |
 | signal layers | M1 to M7; M8 and M9 supply only | no signal above M7 | `scripts/check_targets.tcl` and sign-off `routing` on 36e4213 |
 | routing, DRC, LVS | no overflow, no DRC, clean LVS | router clean after 17 passes; sign-off's DRC and LVS pass | `runs/routing.rst`, `runs/signoff.rst` |
 | equivalence | final netlist equal to the RTL | final equal to synthesised netlist; the RTL comparison fails on 2,549 registers, most likely by their names; **open** | `runs/signoff.rst` |
@@ -82,8 +84,12 @@ specification's 4 mW a bank are estimates.
   they feed then differ. The comparison of the final netlist with the
   synthesised one and the bench on both netlists pass. The next synthesis
   must keep the registers' names before the check is run again.
-- The first whole sign-off run read the routed layout of 36e4213, and what
-  it found is in `runs/signoff.rst`. The project's own checks passed on
+- The first whole sign-off run read the routed layout of 36e4213 and
+  ended in SIGNOFF FAIL: 23 checks passed, slack is open, and rtl,
+  clocks (clock slew 63.9 ps at TT against 60 ps at 22 pins), electrical,
+  record (no `runs/signoff.csv` yet) and routing (a stale pending row,
+  since removed) failed. `runs/signoff.rst` keeps the detail, and every
+  miss now stands in `signoff/pending`. The project's own checks passed on
   that layout: target check (insertion delay 321.1 ps at SS, SLVT 20.7%),
   scan shift through all eight chains, the IR map (2.42% at 1.25 times the
   workload) and the four-state check on the RTL. Until this run, the target check
