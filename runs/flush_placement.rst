@@ -75,5 +75,18 @@ on through scan stitching and the clock tree (``cts.tcl``)::
     repaired slow: setup WNS -1.9 ps TNS -6.5 ps, hold WNS 22.6 ps TNS 0.0 ps
     repaired fast: setup WNS 247.5 ps TNS 0.0 ps, hold WNS 3.6 ps TNS 0.0 ps
 
-The clock tree of the region-only placement, in the routing run of
-``routing.rst``, had left -64.5 ps and -50.5 ns after the same repair.
+The global route and repair of ``route.tcl``, up to detailed routing, on
+the same scratch copy::
+
+    global route slow: setup WNS -73.1 ps TNS -66406.3 ps, hold WNS 21.8 ps TNS 0.0 ps
+    repaired slow: setup WNS -36.6 ps TNS -15104.7 ps, hold WNS 24.8 ps TNS 0.0 ps
+    repaired fast: setup WNS 237.6 ps TNS 0.0 ps, hold WNS 4.7 ps TNS 0.0 ps
+
+Global route left 84 overflows. The region-only placement, in the routing
+run of ``routing.rst``, had read -64.5 ps after the clock tree, and -129.2
+ps, then -106.2 ps after repair, on its global routes (72 overflows).
+Detailed routing of the new placement has not been run.
+
+CI's clean build of c745fa4, on the flow's four threads, gave the same
+design area (11,174 um2), and its setup repair after placement ended at
++20.2 ps; the floorplan check and ``signoff run --early`` passed there.
