@@ -111,3 +111,24 @@ specification's 4 mW each, against the plan's first estimate of 59 mW. The
 drop still passes at that power. ``signoff/pending`` now lists slack,
 electrical, clocks, rtl and record with their figures, and no longer lists
 routing.
+
+ECO trial
+---------
+
+The ECO stage (``flow/scripts/eco.tcl``), now with ``repair_design`` ahead
+of the timing repair, was started on this layout with sign-off's own
+parasitics (``parasitics/SS.spef`` and ``FF.spef``) on six threads. It
+started from the same figures as sign-off::
+
+    start slow: setup WNS -141.9 ps TNS -155149.1 ps, hold WNS 21.5 ps TNS 0.0 ps
+    start fast: setup WNS 199.4 ps TNS 0.0 ps, hold WNS -2.9 ps TNS -3.0 ps
+    [INFO RSZ-0034] Found 9 slew violations.
+    [INFO RSZ-0046] Found 612 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 651 hold buffers.
+    ECO: 1343 cells added, resized or moved, 2516 nets to route again
+
+``repair_design`` saw only 9 of the 111 pins that sign-off finds over the
+slew limit, so the next trial needs a slew margin. The detailed router
+then took 4.5 minutes for the first 10% of its first pass, and the trial
+was stopped for time, so no ECO database exists and nothing of it was
+checked.

@@ -62,8 +62,11 @@ foreach net [$block getNets] {
 }
 
 # Repair
+# Slew is repaired here as well: the route stage fixes it on global-route estimates only, and the
+# first routed layout broke the limit at 111 pins on extracted wires.
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 20 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
