@@ -75,8 +75,9 @@ specification's 4 mW a bank are estimates.
   to 68 ps after the capturing one, so the tree is the next place to look.
 - Hold at FF misses by 2.9 ps at two endpoints of the routed design, and
   111 pins break the 0.32 ns slew limit at SS (worst 0.386 ns). The route
-  stage repairs both on global routes only, and the ECO stage has no slew
-  repair yet.
+  stage repairs both on global routes only. The ECO stage now repairs slew
+  too, but a first trial on this layout saw only 9 of the 111 pins and was
+  stopped in its detailed route, so it has not yet produced a database.
 - Sign-off's comparison of the final netlist with the RTL fails on 2,549
   of 8,702 registers. Synthesis names the bits of unpacked arrays by their
   place in the flattened array (`u_assign.count_q[0][30]`), so 1,270
