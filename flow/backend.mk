@@ -1,7 +1,7 @@
 # Back half of the physical flow of savannah_ser, from the placed design to the hand-off views
 backend_saved_goal := $(.DEFAULT_GOAL)
 
-.PHONY: stitch cts route finish eco views check-floorplan check-targets scan-shift x-check ir-map check-cases
+.PHONY: stitch cts route eco finish views check-floorplan check-targets scan-shift x-check ir-map check-cases
 
 # Scan chains by location
 $(eval $(call flow_stamp,stitch,$(FLOW_BUILD)/5_place.odb flow/scripts/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/5_place.odb))
@@ -23,37 +23,29 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/inputs/route.sha256
 	$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/7_route.log \
 		flow/scripts/route.tcl
 
+# Timing ECO on the routed database: slew, setup and hold on extracted wires
+$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/7_route.odb flow/scripts/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/7_route.odb))
+eco: $(FLOW_BUILD)/8_eco.odb
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/inputs/eco.sha256
+	$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco.log \
+		flow/scripts/eco.tcl
+
 # Fill, database, DEF, netlist, GDS and picture
-$(eval $(call flow_stamp,finish,$(FLOW_BUILD)/7_route.odb flow/scripts/finish.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/7_route.odb))
+$(eval $(call flow_stamp,finish,$(FLOW_BUILD)/8_eco.odb flow/scripts/finish.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco.odb))
 finish: $(FLOW_BUILD)/final.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/inputs/finish.sha256
-	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_finish.log flow/scripts/finish.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/9_finish.log flow/scripts/finish.tcl
 
-# ECO on the final database, as the same final files of a variant of its own
-# ECO_SPEF_DIR names sign-off's parasitics (SS.spef, FF.spef); without it the stage extracts its own.
-ECO_BUILD ?= $(FLOW_BUILD)_eco
-ECO_SPEF_DIR ?=
-eco_openroad = $(patsubst DESIGN_BUILD=%,DESIGN_BUILD=$(ECO_BUILD),$(FLOW_OPENROAD))
-$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/final.odb flow/scripts/eco.tcl flow/scripts/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(FLOW_BUILD)/final.gds))
-eco: $(ECO_BUILD)/final.gds
-$(ECO_BUILD)/final.gds: $(FLOW_BUILD)/inputs/eco.sha256
-	@mkdir -p $(ECO_BUILD)/logs
-	ECO_START=$(FLOW_BUILD)/final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(eco_openroad) -log $(ECO_BUILD)/logs/9_eco.log \
-		flow/scripts/eco.tcl
-	$(eco_openroad) -log $(ECO_BUILD)/logs/10_finish.log flow/scripts/finish.tcl
-
-# Hand-off views of the final database, or of the ECO's with VIEWS_FROM=eco
-VIEWS_FROM ?= base
-views_final = $(if $(filter eco,$(VIEWS_FROM)),$(ECO_BUILD),$(FLOW_BUILD))/final
-$(eval $(call flow_stamp,views,$(views_final).odb flow/scripts/views.tcl $(FLOW_COMMON) $(FLOW_SDC),$(views_final).gds))
+# Hand-off views of the final database
+$(eval $(call flow_stamp,views,$(FLOW_BUILD)/final.odb flow/scripts/views.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/final.gds))
 views: $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef
 $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef: $(FLOW_BUILD)/inputs/views.sha256
 	@mkdir -p $(FLOW_BUILD)/views
 	for view in slow fast func shift; do \
-		VIEW=$$view VIEW_SOURCE=$(views_final).odb $(FLOW_OPENROAD) -log $(FLOW_LOGS)/11_views_$$view.log \
+		VIEW=$$view VIEW_SOURCE=$(FLOW_BUILD)/final.odb $(FLOW_OPENROAD) -log $(FLOW_LOGS)/10_views_$$view.log \
 			flow/scripts/views.tcl || exit 1; \
 	done
-	cp $(views_final).gds $(FLOW_BUILD)/views/$(FLOW_DESIGN).gds
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/$(FLOW_DESIGN).gds
 
 # Own checks of the targets that sign-off does not measure
 check-floorplan: stitch

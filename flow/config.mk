@@ -27,5 +27,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# Arrays to registers word by word, so that registers keep their RTL names
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_names.tcl
 
 export NUM_CORES = 4

@@ -46,7 +46,7 @@ FLOW_COMMON := flow/scripts/open.tcl
 FLOW_ORFS_WORK := $(abspath $(FLOW_BUILD))/orfs
 FLOW_ORFS_NETLIST := $(FLOW_ORFS_WORK)/results/asap7/$(FLOW_DESIGN)/base/1_2_yosys.v
 
-$(eval $(call flow_stamp,synth,flow/config.mk $(FLOW_RTL)))
+$(eval $(call flow_stamp,synth,flow/config.mk flow/scripts/synth_names.tcl $(FLOW_RTL)))
 synth: $(FLOW_BUILD)/1_synth.v
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/inputs/synth.sha256
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

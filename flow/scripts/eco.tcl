@@ -1,11 +1,7 @@
-# Timing ECO on the final database of savannah_ser
-# The result is written as the routed stage of the ECO variant, which the finish script then fills
-# and streams like the base flow.
+# Timing ECO on the routed database of savannah_ser
 source [file join [file dirname [info script]] open.tcl]
 
-read_views
-read_db $::env(ECO_START)
-source $::env(ASAP7_DIR)/setRC.tcl
+read_stage 7_route
 set block [ord::get_db_block]
 set build $::env(DESIGN_BUILD)
 set reports $build/reports
@@ -28,18 +24,17 @@ proc report_slack {label} {
   }
 }
 
-# Parasitics per corner
-# Sign-off's own files when ECO_SPEF_DIR names them, else our extraction of the same wires.
-set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
-  read_spef -corner slow $spef_dir/SS.spef
-  read_spef -corner fast $spef_dir/FF.spef
-} else {
-  extract_parasitics -ext_model_file $::env(ASAP7_DIR)/rcx_patterns.rules
-  write_spef $build/objects/eco_start.spef
-  read_spef -corner slow $build/objects/eco_start.spef
-  read_spef -corner fast $build/objects/eco_start.spef
+# Extracted parasitics
+# The router's wires are extracted with the kit's rules and its via resistances, which the
+# technology file leaves at zero. The same figures serve both corners.
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
 }
+extract_parasitics -ext_model_file $::env(ASAP7_DIR)/rcx_patterns.rules
+write_spef $build/objects/8_eco_start.spef
+read_spef -corner slow $build/objects/8_eco_start.spef
+read_spef -corner fast $build/objects/8_eco_start.spef
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/8_eco_electrical_start.rpt
 report_slack "start"
 
 # Cells and connections before the change
@@ -62,11 +57,11 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# Slew is repaired here as well: the route stage fixes it on global-route estimates only, and the
-# first routed layout broke the limit at 111 pins on extracted wires.
-remove_fillers
+# Slew is repaired here as well, to 90% of the limit: the route stage fixes it on global-route
+# estimates only, and the first routed layout broke the limit at 111 pins of nine nets on extracted
+# wires. The wires that the ECO adds are estimated until they are routed, hence the margin.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 20 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
@@ -109,13 +104,21 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: [dict size $changed_cells] cells added, resized or moved, $rewired nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/9_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_congestion.rpt
 
 # Route
-detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
-check_antennas -report_file $reports/9_eco_antennas.rpt
+detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 40 -verbose 1
+check_antennas -report_file $reports/8_eco_antennas.rpt
 if {![design_is_routed]} {
   error "nets left unrouted"
 }
 
-write_stage 7_route
+# Result on extracted wires
+extract_parasitics -ext_model_file $::env(ASAP7_DIR)/rcx_patterns.rules
+write_spef $build/objects/8_eco.spef
+read_spef -corner slow $build/objects/8_eco.spef
+read_spef -corner fast $build/objects/8_eco.spef
+report_slack "after the ECO"
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/8_eco_electrical.rpt
+
+write_stage 8_eco

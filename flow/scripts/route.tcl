@@ -43,7 +43,10 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # Repair on routed wires
-repair_design
+# Slew and load are repaired to 80% and 90% of their limits: on the first routed layout, extracted
+# wires broke the 320 ps slew limit at 111 pins (up to 386 ps on a 117 um net from a scan flop)
+# that met it on global-route estimates.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_design.rpt
