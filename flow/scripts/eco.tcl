@@ -56,14 +56,76 @@ foreach net [$block getNets] {
   }
 }
 
+# Clock leaves with distant registers
+# A leaf buffer of the tree can be left with a few registers far from the rest of its cluster. On
+# the first routed layout two flops 65 um from their leaf buffer saw 63.9 ps of clock slew at TT
+# against the specification's 60 ps. The slew there comes from the wire, so it is nearly the same at
+# SS (67.3 ps at that pin), which is read here against 58 ps. The registers of such a leaf that see
+# 10 ps more than its nearest one get a buffer of their own, halfway along the wire, and the timing
+# repair below sees their later clock.
+set clock_slew_limit 58.0
+set split_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slow_leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max_rise] > $clock_slew_limit || [get_property $pin slew_max_fall] > $clock_slew_limit} {
+    set leaf [get_nets -of_objects $pin]
+    dict set slow_leaves [get_full_name $leaf] $leaf
+  }
+}
+set split 0
+dict for {name leaf} $slow_leaves {
+  set net [sta::sta_to_db_net $leaf]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set sinks [get_pins -of_objects $leaf -filter "direction==input"]
+  set nearest $clock_slew_limit
+  foreach pin $sinks {
+    set nearest [expr {min($nearest, [get_property $pin slew_max_rise])}]
+  }
+  set distant {}
+  set x 0
+  set y 0
+  foreach pin $sinks {
+    if {[get_property $pin slew_max_rise] > max($clock_slew_limit - 10.0, $nearest + 10.0)} {
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend distant $iterm
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $distant]} continue
+  set box [[$driver getInst] getBBox]
+  set middle_x [expr {($x / [llength $distant] + ([$box xMin] + [$box xMax]) / 2) / 2}]
+  set middle_y [expr {($y / [llength $distant] + ([$box yMin] + [$box yMax]) / 2) / 2}]
+  set buffer [odb::dbInst_create $block $split_buffer clkbuf_eco_$split]
+  set branch [odb::dbNet_create $block clknet_eco_$split]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $distant {
+    $iterm connect $branch
+  }
+  $buffer setLocation $middle_x $middle_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: %d of %d registers on a buffer at (%.1f, %.1f)" $name [llength $distant] [llength $sinks] \
+    [expr {double($middle_x) / $dbu}] [expr {double($middle_y) / $dbu}]]
+  incr split
+}
+puts "ECO: $split clock leaves split"
+
 # Repair
 # Slew is repaired here as well, to 90% of the limit: the route stage fixes it on global-route
 # estimates only, and the first routed layout broke the limit at 111 pins of nine nets on extracted
 # wires. The wires that the ECO adds are estimated until they are routed, hence the margin.
+set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 20 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# A 10 ps hold margin took 651 buffers on the first routed layout, where two endpoints missed by
+# 2.9 ps, so the margin is 5 ps over the 10 ps uncertainty.
+repair_timing -hold -hold_margin 5 -verbose
 
 # Only new and resized cells move
 set held {}

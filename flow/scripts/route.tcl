@@ -51,7 +51,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 0 -max_iterations 20 -verbose
+# Twenty iterations took the second placement from -73.1 ps to -41.3 ps on global routes, still
+# gaining about 1 ps an iteration, so the repair gets sixty.
+repair_timing -setup -setup_margin 10 -repair_tns 0 -max_iterations 60 -verbose
 repair_timing -hold -hold_margin 5 -max_iterations 2000 -verbose
 global_route -start_incremental
 detailed_placement
