@@ -143,13 +143,28 @@ foreach inst $held {
 }
 
 # Fresh wiring for every net whose pins changed or whose cells moved or changed size
+# A swap of threshold voltage keeps the cell's drawing, so its wires stay.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
 set changed_cells {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] ne $now} {
+    lassign [dict get $before $name] master location
+    if {$location eq [lindex $now 1] && [footprint $master] eq [footprint [lindex $now 0]]} {
+      incr swapped
+      continue
+    }
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
     dict set changed_cells $name 1
   }
 }
+puts "ECO: $swapped cells swapped to another threshold voltage in place"
 set rewired 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
