@@ -115,6 +115,51 @@ dict for {name leaf} $slow_leaves {
 }
 puts "ECO: $split clock leaves split"
 
+# Failing paths to SLVT
+# A swap of threshold voltage keeps the cell's drawing and its wires, so after routing it is the
+# cheapest setup fix. The repair below swaps only along the worst path, so every cell on the worst
+# failing path to each endpoint goes to SLVT first, in rounds, while SLVT stays under 33% of the
+# cells against the specification's 35%. Clock tree cells are left alone.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $name]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+}
+set slvt_budget [expr {int(0.33 * $cells) - $slvt}]
+set swapped_to_slvt 0
+for {set round 1} {$round <= 3 && $slvt_budget > 0} {incr round} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
+      -slack_max 0.0 -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      set sta_inst [lindex [get_cells -of_objects $pin] 0]
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [get_property $sta_inst ref_name] -> base]} continue
+      set output [[sta::sta_to_db_inst $sta_inst] getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+      dict set candidates [get_full_name $sta_inst] [list $sta_inst ${base}_ASAP7_75t_SL]
+    }
+  }
+  set count 0
+  dict for {name swap} $candidates {
+    if {$slvt_budget <= 0} break
+    lassign $swap sta_inst target
+    set lib_cell [get_lib_cells -quiet */$target]
+    if {![llength $lib_cell]} continue
+    replace_cell $sta_inst [lindex $lib_cell 0]
+    incr count
+    incr slvt_budget -1
+  }
+  incr swapped_to_slvt $count
+  report_slack "SLVT round $round, $count cells"
+  if {$count == 0} break
+}
+puts "ECO: $swapped_to_slvt cells swapped to SLVT on failing paths"
+
 # Repair
 # Slew is repaired here as well, to 90% of the limit: the route stage fixes it on global-route
 # estimates only, and the first routed layout broke the limit at 111 pins of nine nets on extracted

@@ -1,0 +1,63 @@
+Timing ECO on the routed database
+=================================
+
+The ECO stage (``flow/scripts/eco.tcl``) reads the routed database,
+extracts it, repairs what the route stage could only estimate and routes
+the changed nets again. It runs between routing and fill, so that every
+build from a clean checkout includes it.
+
+Trials on the routed layout of 36e4213
+--------------------------------------
+
+These runs read the routed database of 36e4213 (the layout of the first
+whole sign-off run) on three threads, beside the routing of the next
+netlist.
+
+Extraction. With the kit's via resistances set on the technology's cut
+layers, our own extraction gives the same setup figure as sign-off's
+parasitics::
+
+    start slow: setup WNS -141.9 ps TNS -155149.1 ps, hold WNS 21.5 ps
+    start fast: setup WNS 199.4 ps TNS 0.0 ps, hold WNS -2.9 ps TNS -3.0 ps
+
+Slew. On sign-off's parasitics, OpenSTA found the same 111 pins over
+0.32 ns as sign-off, on nine nets, and ``repair_design`` left four pins
+(the worst 0.332 ns). The stage now repairs to 90% of the limit, which
+took 34 nets on this layout. The worst net ran 117 um from a scan flop
+of ``u_ingress`` with 28 fF of wire.
+
+Clock slew. The two flops over 60 ps at TT sat 65 um from their leaf
+buffer (``clkbuf_3_0_0_u_ingress.gen_entry[0].u_entry.gen_group[5].gated_clock``,
+BUFx16f, ten sinks), while the rest of the leaf lay within a few microns.
+The slew there comes from the wire, so it reads 67.3 ps at SS, close to the
+63.9 ps at TT. The stage splits a leaf whose registers see over 58 ps at
+SS, moving those 10 ps slower than the nearest one onto a buffer halfway
+along the wire. It split four leaves here (2, 2, 13 and 15 registers).
+
+Setup. Twenty iterations of ``repair_timing`` went from -141.9 ps to
+-113.0 ps, with 682 cells resized, 677 of them by threshold voltage. An
+iteration on extracted wires took about 20 s, and a run with a fifth of the
+endpoints (``-repair_tns 20``) was still near -142 ps after 30 iterations.
+Swapping every cell of the worst failing path to each endpoint to SLVT, in
+three rounds, changed 4,838 cells in 190 s:
+
+================== ========== ========== ========== ==========
+Figure             start      round 1    round 2    round 3
+================== ========== ========== ========== ==========
+cells swapped                 4,198      444        196
+setup WNS (ps)     -141.9     -140.0     -134.8     -129.1
+setup TNS (ns)     -155.1     -92.6      -84.3      -75.0
+hold WNS, FF (ps)  -2.9       -3.2       -3.2       -3.2
+================== ========== ========== ========== ==========
+
+The worst path hardly moves, because it is limited by its wires and by the
+clock skew, not by its cells. The swap stays in the stage for the
+endpoints behind it, below 33% SLVT.
+
+Hold. At a 10 ps margin the repair inserted 651 buffers for two failing
+endpoints, and at 5 ps it inserted 59.
+
+Routing. The threshold-voltage swaps had sent about 2,000 nets back to
+the router. The cells of each threshold voltage share one drawing, so the
+stage now keeps those wires. The detailed router's first pass over the
+whole die took about 25 minutes for 20% on three threads.
