@@ -59,5 +59,15 @@ endpoints, and at 5 ps it inserted 59.
 
 Routing. The threshold-voltage swaps had sent about 2,000 nets back to
 the router. The cells of each threshold voltage share one drawing, so the
-stage now keeps those wires. The detailed router's first pass over the
-whole die took about 25 minutes for 20% on three threads.
+stage now keeps those wires. The detailed router, started on the database
+in a session of its own, routed every net again from its guide on top of
+the wires it already had::
+
+    [INFO DRT-0157] Number of guides:     810936
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 30% with 1455682 violations.
+
+That run was stopped. With the wires of every net that keeps them marked
+fixed while the router runs, a probe that removed the wires of 34 nets
+reached 40% of the first pass with 7 violations. The first pass still
+visits the whole die, about 25 minutes for 20% on three threads.

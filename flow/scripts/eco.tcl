@@ -229,7 +229,19 @@ puts "ECO: [dict size $changed_cells] cells added, resized or moved, $rewired ne
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_congestion.rpt
 
 # Route
+# Read from a database, every routed net would be routed again from its guides, so the nets that
+# keep their wires are fixed while the router runs.
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net setWireType FIXED
+    lappend held_nets $net
+  }
+}
 detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 40 -verbose 1
+foreach net $held_nets {
+  $net setWireType ROUTED
+}
 check_antennas -report_file $reports/8_eco_antennas.rpt
 if {![design_is_routed]} {
   error "nets left unrouted"
