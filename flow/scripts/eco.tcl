@@ -35,6 +35,8 @@ write_spef $build/objects/8_eco_start.spef
 read_spef -corner slow $build/objects/8_eco_start.spef
 read_spef -corner fast $build/objects/8_eco_start.spef
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/8_eco_electrical_start.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports/8_eco_setup_start.rpt
 report_slack "start"
 
 # Cells and connections before the change
@@ -254,5 +256,8 @@ read_spef -corner slow $build/objects/8_eco.spef
 read_spef -corner fast $build/objects/8_eco.spef
 report_slack "after the ECO"
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/8_eco_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports/8_eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/8_eco_hold.rpt
 
 write_stage 8_eco
