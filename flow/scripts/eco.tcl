@@ -255,6 +255,16 @@ write_spef $build/objects/8_eco.spef
 read_spef -corner slow $build/objects/8_eco.spef
 read_spef -corner fast $build/objects/8_eco.spef
 report_slack "after the ECO"
+set worst 0.0
+set over 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max_rise]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $clock_slew_limit} {
+    incr over
+  }
+}
+puts [format "after the ECO: clock slew at registers up to %.1f ps, %d over %.0f ps" $worst $over $clock_slew_limit]
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/8_eco_electrical.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 > $reports/8_eco_setup.rpt
