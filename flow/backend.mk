@@ -23,12 +23,11 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/inputs/route.sha256
 	$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/7_route.log \
 		flow/scripts/route.tcl
 
-# Timing ECO on the routed database: slew, setup and hold on extracted wires
+# Timing ECO on the routed database: setup, hold and slew on extracted wires, by threshold voltage
 $(eval $(call flow_stamp,eco,$(FLOW_BUILD)/7_route.odb flow/scripts/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/7_route.odb))
 eco: $(FLOW_BUILD)/8_eco.odb
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/inputs/eco.sha256
-	$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco.log \
-		flow/scripts/eco.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_eco.log flow/scripts/eco.tcl
 
 # Fill, database, DEF, netlist, GDS and picture
 $(eval $(call flow_stamp,finish,$(FLOW_BUILD)/8_eco.odb flow/scripts/finish.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco.odb))

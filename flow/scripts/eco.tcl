@@ -1,4 +1,8 @@
 # Timing ECO on the routed database of savannah_ser
+# Every change here keeps the cell's drawing, so the routed wires stand. The detailed router,
+# started again on a saved database, routes every net anew, and with the kept nets fixed it stopped
+# on a pin without access (DRT-1231); changes that need new wires wait for a router that can take
+# them.
 source [file join [file dirname [info script]] open.tcl]
 
 read_stage 7_route
@@ -39,89 +43,9 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
   -digits 1 > $reports/8_eco_setup_start.rpt
 report_slack "start"
 
-# Cells and connections before the change
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set connections {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connections [$net getName] [net_pins $net]
-  }
-}
-
-# Clock leaves with distant registers
-# A leaf buffer of the tree can be left with a few registers far from the rest of its cluster. On
-# the first routed layout two flops 65 um from their leaf buffer saw 63.9 ps of clock slew at TT
-# against the specification's 60 ps. The slew there comes from the wire, so it is nearly the same at
-# SS (67.3 ps at that pin), which is read here against 58 ps. The registers of such a leaf that see
-# 10 ps more than its nearest one get a buffer of their own, halfway along the wire, and the timing
-# repair below sees their later clock.
-set clock_slew_limit 58.0
-set split_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set slow_leaves {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max_rise] > $clock_slew_limit || [get_property $pin slew_max_fall] > $clock_slew_limit} {
-    set leaf [get_nets -of_objects $pin]
-    dict set slow_leaves [get_full_name $leaf] $leaf
-  }
-}
-set split 0
-dict for {name leaf} $slow_leaves {
-  set net [sta::sta_to_db_net $leaf]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set sinks [get_pins -of_objects $leaf -filter "direction==input"]
-  set nearest $clock_slew_limit
-  foreach pin $sinks {
-    set nearest [expr {min($nearest, [get_property $pin slew_max_rise])}]
-  }
-  set distant {}
-  set x 0
-  set y 0
-  foreach pin $sinks {
-    if {[get_property $pin slew_max_rise] > max($clock_slew_limit - 10.0, $nearest + 10.0)} {
-      set iterm [sta::sta_to_db_pin $pin]
-      lappend distant $iterm
-      set box [$iterm getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-  }
-  if {![llength $distant]} continue
-  set box [[$driver getInst] getBBox]
-  set middle_x [expr {($x / [llength $distant] + ([$box xMin] + [$box xMax]) / 2) / 2}]
-  set middle_y [expr {($y / [llength $distant] + ([$box yMin] + [$box yMax]) / 2) / 2}]
-  set buffer [odb::dbInst_create $block $split_buffer clkbuf_eco_$split]
-  set branch [odb::dbNet_create $block clknet_eco_$split]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  foreach iterm $distant {
-    $iterm connect $branch
-  }
-  $buffer setLocation $middle_x $middle_y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s: %d of %d registers on a buffer at (%.1f, %.1f)" $name [llength $distant] [llength $sinks] \
-    [expr {double($middle_x) / $dbu}] [expr {double($middle_y) / $dbu}]]
-  incr split
-}
-puts "ECO: $split clock leaves split"
-
 # Failing paths to SLVT
-# A swap of threshold voltage keeps the cell's drawing and its wires, so after routing it is the
-# cheapest setup fix. The repair below swaps only along the worst path, so every cell on the worst
-# failing path to each endpoint goes to SLVT first, in rounds, while SLVT stays under 33% of the
-# cells against the specification's 35%. Clock tree cells are left alone.
+# Every cell on the worst failing setup path to each endpoint goes to SLVT, in rounds, while SLVT
+# stays under 33% of the cells against the specification's 35%. Clock tree cells are left alone.
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -162,112 +86,88 @@ for {set round 1} {$round <= 3 && $slvt_budget > 0} {incr round} {
 }
 puts "ECO: $swapped_to_slvt cells swapped to SLVT on failing paths"
 
-# Repair
-# Slew is repaired here as well, to 90% of the limit: the route stage fixes it on global-route
-# estimates only, and the first routed layout broke the limit at 111 pins of nine nets on extracted
-# wires. The wires that the ECO adds are estimated until they are routed, hence the margin.
-set_routing_layers -signal M2-M7 -clock M5-M7
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 20 -verbose
-# A 10 ps hold margin took 651 buffers on the first routed layout, where two endpoints missed by
-# 2.9 ps, so the margin is 5 ps over the 10 ps uncertainty.
-repair_timing -hold -hold_margin 5 -verbose
-
-# Only new and resized cells move
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# Hold by threshold voltage
+# A cell on a failing hold path goes to RVT where its setup slack is at least 50 ps, one cell a path
+# in each round.
+set hold_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  # The paths are read in full first, since a slack query drops them
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max 0.0 -sort_by_slack] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set sta_inst [lindex [get_cells -of_objects $pin] 0]
+      if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [get_property $sta_inst ref_name] -> base]} continue
+      set output [[sta::sta_to_db_inst $sta_inst] getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+      lappend cells [list $pin $sta_inst ${base}_ASAP7_75t_R]
+    }
+    lappend paths $cells
   }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-# Fresh wiring for every net whose pins changed or whose cells moved or changed size
-# A swap of threshold voltage keeps the cell's drawing, so its wires stay.
-proc footprint {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
-  return $base
-}
-set changed_cells {}
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] ne $now} {
-    lassign [dict get $before $name] master location
-    if {$location eq [lindex $now 1] && [footprint $master] eq [footprint [lindex $now 0]]} {
-      incr swapped
-      continue
+  set candidates {}
+  foreach cells $paths {
+    foreach cell $cells {
+      lassign $cell pin sta_inst target
+      if {[get_property $pin slack_max] < 50.0} continue
+      dict set candidates [get_full_name $sta_inst] [list $sta_inst $target]
+      break
     }
   }
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    dict set changed_cells $name 1
+  set count 0
+  dict for {name swap} $candidates {
+    lassign $swap sta_inst target
+    set lib_cell [get_lib_cells -quiet */$target]
+    if {![llength $lib_cell]} continue
+    replace_cell $sta_inst [lindex $lib_cell 0]
+    incr count
   }
+  incr hold_swaps $count
+  report_slack "hold round $round, $count cells"
+  if {$count == 0} break
 }
-puts "ECO: $swapped cells swapped to another threshold voltage in place"
-set rewired 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-      set touched 1
+puts "ECO: $hold_swaps cells swapped to RVT on failing hold paths"
+
+# Slew by threshold voltage
+# The driver of a net over the slew limit goes to SLVT, which drives harder from the same drawing.
+report_check_types -max_slew -violators -digits 1 > $reports/8_eco_slew.rpt
+set drivers {}
+set slew_file [open $reports/8_eco_slew.rpt]
+foreach line [split [read $slew_file] "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  foreach pin [get_pins -quiet $name] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [get_full_name $driver] [lindex [get_cells -of_objects $driver] 0]
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
-  }
 }
-puts "ECO: [dict size $changed_cells] cells added, resized or moved, $rewired nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_congestion.rpt
+close $slew_file
+set slew_swaps 0
+dict for {name sta_inst} $drivers {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [get_property $sta_inst ref_name] -> base]} continue
+  set lib_cell [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+  if {![llength $lib_cell]} continue
+  replace_cell $sta_inst [lindex $lib_cell 0]
+  incr slew_swaps
+}
+puts "ECO: [dict size $drivers] drivers of nets over the slew limit, $slew_swaps swapped to SLVT"
 
-# Route
-# Read from a database, every routed net would be routed again from its guides, so the nets that
-# keep their wires are fixed while the router runs.
-set held_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    $net setWireType FIXED
-    lappend held_nets $net
-  }
-}
-detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 40 -verbose 1
-foreach net $held_nets {
-  $net setWireType ROUTED
-}
-check_antennas -report_file $reports/8_eco_antennas.rpt
-if {![design_is_routed]} {
-  error "nets left unrouted"
-}
-
-# Result on extracted wires
-extract_parasitics -ext_model_file $::env(ASAP7_DIR)/rcx_patterns.rules
-write_spef $build/objects/8_eco.spef
-read_spef -corner slow $build/objects/8_eco.spef
-read_spef -corner fast $build/objects/8_eco.spef
+# Result
 report_slack "after the ECO"
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/8_eco_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports/8_eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/8_eco_hold.rpt
 set worst 0.0
 set over 0
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max_rise]
   set worst [expr {max($worst, $slew)}]
-  if {$slew > $clock_slew_limit} {
+  if {$slew > 58.0} {
     incr over
   }
 }
-puts [format "after the ECO: clock slew at registers up to %.1f ps, %d over %.0f ps" $worst $over $clock_slew_limit]
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/8_eco_electrical.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $reports/8_eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/8_eco_hold.rpt
+puts [format "after the ECO: clock slew at registers up to %.1f ps, %d over 58 ps" $worst $over]
 
 write_stage 8_eco

@@ -21,8 +21,8 @@ if {![design_is_routed -verbose]} {
 }
 check_antennas -report_file $reports/final_antennas.rpt
 set markers 0
-if {[file exists $reports/8_eco_drc.rpt]} {
-  set drc [open $reports/8_eco_drc.rpt]
+if {[file exists $reports/7_route_drc.rpt]} {
+  set drc [open $reports/7_route_drc.rpt]
   foreach line [split [read $drc] "\n"] {
     if {[string match "violation type:*" [string trim $line]]} {
       incr markers
