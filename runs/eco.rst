@@ -2,9 +2,9 @@ Timing ECO on the routed database
 =================================
 
 The ECO stage (``flow/scripts/eco.tcl``) reads the routed database,
-extracts it, repairs what the route stage could only estimate and routes
-the changed nets again. It runs between routing and fill, so that every
-build from a clean checkout includes it.
+extracts it and repairs what the route stage could only estimate, by
+changes that keep every cell's drawing. It runs between routing and fill,
+so that every build from a clean checkout includes it.
 
 Trials on the routed layout of 36e4213
 --------------------------------------
@@ -69,5 +69,33 @@ the wires it already had::
 
 That run was stopped. With the wires of every net that keeps them marked
 fixed while the router runs, a probe that removed the wires of 34 nets
-reached 40% of the first pass with 7 violations. The first pass still
-visits the whole die, about 25 minutes for 20% on three threads.
+reached 70% of the first pass with 48 violations in 70 minutes on three
+threads, and then stopped::
+
+    [ERROR DRT-1231] Pin u_egress.u_head.q\[492\]$_DFF_P_/SE does not have access point
+
+The router gives no way to take only a few new nets into a routed
+database read from disk, so the stage now makes only changes that keep
+every cell's drawing.
+
+Threshold voltage only
+----------------------
+
+The stage as committed, with its SLVT step left out, on the same layout
+(three threads, about 6 minutes)::
+
+    start fast: setup WNS 199.4 ps TNS 0.0 ps, hold WNS -2.9 ps TNS -3.0 ps
+    hold round 1, 2 cells fast: setup WNS 199.4 ps TNS 0.0 ps, hold WNS 0.9 ps TNS 0.0 ps
+    ECO: 9 drivers of nets over the slew limit, 9 swapped to SLVT
+    after the ECO: clock slew at registers up to 67.3 ps, 30 over 58 ps
+
+================================== ======= =======
+Figure                             before  after
+================================== ======= =======
+hold WNS at FF (ps)                -2.9    +0.9
+pins over the slew limit           117     67
+registers over 58 ps of clock slew 30      30
+================================== ======= =======
+
+The clock slew and the slew of nets whose driver is already SLVT need new
+wires, and stay open.
