@@ -11,7 +11,8 @@ Trials on the routed layout of 36e4213
 
 These runs read the routed database of 36e4213 (the layout of the first
 whole sign-off run) on three threads, beside the routing of the next
-netlist.
+netlist. The first version of the stage also inserted buffers with
+``repair_design`` and ``repair_timing`` and routed the changed nets again.
 
 Extraction. With the kit's via resistances set on the technology's cut
 layers, our own extraction gives the same setup figure as sign-off's
@@ -22,17 +23,18 @@ parasitics::
 
 Slew. On sign-off's parasitics, OpenSTA found the same 111 pins over
 0.32 ns as sign-off, on nine nets, and ``repair_design`` left four pins
-(the worst 0.332 ns). The stage now repairs to 90% of the limit, which
-took 34 nets on this layout. The worst net ran 117 um from a scan flop
+(the worst 0.332 ns). At 90% of the limit the first version buffered 34
+nets on this layout. The worst net ran 117 um from a scan flop
 of ``u_ingress`` with 28 fF of wire.
 
 Clock slew. The two flops over 60 ps at TT sat 65 um from their leaf
 buffer (``clkbuf_3_0_0_u_ingress.gen_entry[0].u_entry.gen_group[5].gated_clock``,
 BUFx16f, ten sinks), while the rest of the leaf lay within a few microns.
 The slew there comes from the wire, so it reads 67.3 ps at SS, close to the
-63.9 ps at TT. The stage splits a leaf whose registers see over 58 ps at
-SS, moving those 10 ps slower than the nearest one onto a buffer halfway
-along the wire. It split four leaves here (2, 2, 13 and 15 registers).
+63.9 ps at TT. The first version split a leaf whose registers see over
+58 ps at SS, moving those 10 ps slower than the nearest one onto a buffer
+halfway along the wire. It split four leaves here (2, 2, 13 and 15
+registers).
 
 Setup. Twenty iterations of ``repair_timing`` went from -141.9 ps to
 -113.0 ps, with 682 cells resized, 677 of them by threshold voltage. An
@@ -54,12 +56,12 @@ The worst path hardly moves, because it is limited by its wires and by the
 clock skew, not by its cells. The swap stays in the stage for the
 endpoints behind it, below 33% SLVT.
 
-Hold. At a 10 ps margin the repair inserted 651 buffers for two failing
-endpoints, and at 5 ps it inserted 59.
+Hold. At a 10 ps margin ``repair_timing`` inserted 651 buffers for two
+failing endpoints, and at 5 ps it inserted 59.
 
 Routing. The threshold-voltage swaps had sent about 2,000 nets back to
-the router. The cells of each threshold voltage share one drawing, so the
-stage now keeps those wires. The detailed router, started on the database
+the router, although the cells of each threshold voltage share one
+drawing. The detailed router, started on the database
 in a session of its own, routed every net again from its guide on top of
 the wires it already had::
 

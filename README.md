@@ -131,6 +131,26 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 `make model` also installs and uses the Debian package `rumur`.
 
+## Flow
+
+| Stage | Script | Database |
+|---|---|---|
+| synthesis | ORFS, with `flow/config.mk` and `flow/scripts/synth_names.tcl` | `1_synth.v` |
+| floorplan, banks and pins | `flow/scripts/floorplan.tcl` | `2_floorplan.odb` |
+| power grid | `flow/scripts/pdn.tcl` | `3_pdn.odb` |
+| bump map and supply feed points | `flow/scripts/bumps.tcl` | `savannah_ser.bumps.toml` |
+| scan flops | `flow/scripts/scan.tcl` | `4_scan.odb` |
+| placement and repair | `flow/scripts/place.tcl` | `5_place.odb` |
+| scan chains by location | `flow/scripts/stitch.tcl` | `5_stitch.odb` |
+| clock tree and repair at SS and FF | `flow/scripts/cts.tcl` | `6_cts.odb` |
+| global route, repair, detailed route | `flow/scripts/route.tcl` | `7_route.odb` |
+| timing ECO on extracted wires | `flow/scripts/eco.tcl` | `8_eco.odb` |
+| fill, GDS, netlist, picture | `flow/scripts/finish.tcl` | `final.odb`, `final.gds` |
+| hand-off views | `flow/scripts/views.tcl` | `views/` |
+
+Each stage reruns when the text of one of its inputs changes. The
+databases are written under `build/savannah_ser/`.
+
 ## Commands
 
 | Command | What it does |
