@@ -44,3 +44,28 @@ rtl check                fail, 1,939 s pass, 328 s
 
 The flops and area come from the synthesis reports. The routed layout of
 the new netlist has yet to pass the check in a whole run.
+
+Layout of the new netlist
+-------------------------
+
+The flow of 3adfbbe took the new netlist through placement, the clock tree
+and global routing (make, four threads, routing on twelve):
+
+========================================= ============ ============
+Figure                                    c745fa4      3adfbbe
+========================================= ============ ============
+setup WNS at SS after placement (ps)      +20.2        +16.2
+setup WNS after the clock tree (ps)       -1.9         -1.0
+clock insertion at SS, estimate (ps)      337.0        307.8
+setup WNS on global routes (ps)           -73.1        -60.6
+setup WNS after repair on them (ps)       -36.6        -19.9
+hold WNS at FF after repair (ps)          +4.7         +5.0
+global-route overflows                    84           347
+========================================= ============ ============
+
+The c745fa4 column comes from the old netlist: CI's clean build for
+placement, a make run for the clock tree, and the scratch runs of
+``flush_placement.rst`` for global routing, with 20 setup iterations
+there against 60 here. The 347 overflows are all horizontal, and 189 of the 213 reported
+boxes lie between x = 80 and 120 um and y = 0 and 40 um, where the read
+data of banks 0, 1, 4 and 5 run east along the south edge.

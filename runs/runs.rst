@@ -289,3 +289,33 @@ counts the detailed router's markers.
      - 
      - 
      - ``flush_placement.rst``
+   * - register names kept in synthesis
+     - 22e12c3, flow 9b150a1
+     - placement
+     - +16.2
+     - 0
+     - 
+     - 
+     - 
+     - 11,183
+     - ``register_names.rst``
+   * - register names kept in synthesis
+     - 22e12c3, flow 3adfbbe
+     - clock tree and repair
+     - -1.0
+     - -0.001
+     - +4.0 at FF
+     - 
+     - 
+     - 
+     - ``register_names.rst``
+   * - register names kept in synthesis
+     - 22e12c3, flow 3adfbbe
+     - global route and repair
+     - -19.9
+     - -1.0
+     - +5.0 at FF
+     - 347
+     - 
+     - 
+     - ``register_names.rst``

@@ -12,18 +12,19 @@ a beat. It is one flat ASAP7 block at 1.0 GHz, with its registers behind a
 **Status: not signed off.** The RTL, testbench, reference and protocol models are
 complete, and the RTL is frozen at commit 22e12c3. The floorplan spreads
 four upright pairs of banks from west to east, alternately on the south and
-north edges of the core. Flow commit 36e4213, which holds the flush
-controller's registers in a region beside the assign stage, was taken to a
-routed database and GDS: detailed routing ended with no violation after 17
-passes (3 h 47 min on twelve threads), and the first whole sign-off run
-read that layout (SIGNOFF FAIL, 23 checks passed). Setup at SS misses by
-141.9 ps on extracted wires, hold at FF by 2.9 ps at two endpoints, and
-111 pins break the slew limit at SS.
-Commit c745fa4 places the design a second time around the flush
-registers, without the region that had packed the rest of the core. That
-placement meets the 20 ps repair margin, and reads -1.9 ps after the clock
-tree and -36.6 ps on global routes after repair, against -64.5 ps and
--106.2 ps for 36e4213. It has not been routed yet.
+north edges of the core. Flow commit 36e4213 was taken to a routed
+database and GDS, and the first whole sign-off run read that layout
+(SIGNOFF FAIL, 23 checks passed). Setup at SS missed by 141.9 ps on
+extracted wires, hold at FF by 2.9 ps, 111 pins broke the slew limit, 22
+registers the clock slew limit at TT, and the comparison with the RTL
+failed because synthesis had renamed the registers of unpacked arrays.
+Commit 9b150a1 keeps those names (sign-off's RTL comparison now passes on
+the new netlist) and makes the timing ECO a stage between routing and
+fill. The new netlist, placed around the flush controller's fixed
+registers (c745fa4), reads +16.2 ps after placement, -1.0 ps after the
+clock tree and -19.9 ps on global routes after repair. Its detailed route
+was still running when these figures were written, so no layout of it has
+been signed off or measured yet.
 
 The figures below come from the runs named in the last column, on the
 commit given there, and `runs/` keeps a record of each. The picture is the
@@ -40,20 +41,20 @@ specification's 4 mW a bank are estimates.
 | one-key stream | 8 threads a cycle | 8.0 with warps on beat boundaries, 6.43 otherwise (stated in the interface) | same, run `test=one_key` |
 | coverage | 90% of lines and branches | 100% (781 lines, 243 branches) | `signoff --only coverage` on 22e12c3; passed again in the whole run |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (one more equivalent) | `signoff --only mutants` on 22e12c3; passed again in the whole run |
-| cells | about 50,000 (limit 100,000) | 57,469 at synthesis, 67,884 in the routed design without fill and taps | `scripts/check_targets.tcl` on 36e4213 |
+| cells | about 50,000 (limit 100,000) | 57,491 at synthesis (9b150a1); 67,884 in the routed design of 36e4213 without fill and taps | synthesis report; `scripts/check_targets.tcl` on 36e4213 |
 | outline | 1.5:1 at 52% starting utilisation | 170.10 x 113.40 um core, 52.1% | `scripts/check_floorplan.tcl` in CI (c745fa4) |
 | pins | ingress west, egress east, AHB, clocks and scan south, M4 to M6 | all 1,356 as specified | same, and `scripts/check_targets.tcl` on the routed design |
 | SLVT share | at most 35% of cells | 20.7% in the routed design | `scripts/check_targets.tcl` on 36e4213 |
-| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | routed: -141.9 ps, 2,345 endpoints (36e4213); second placement: +20.2 ps at placement (CI, c745fa4), -1.9 ps after the clock tree and -36.6 ps on global routes after repair (scratch, c745fa4); **not met** | `runs/signoff.rst`, `runs/flush_placement.rst` |
+| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | routed: -141.9 ps, 2,345 endpoints (36e4213); new netlist: +16.2 ps at placement, -1.0 ps after the clock tree, -19.9 ps on global routes after repair (3adfbbe), not yet routed; **not met** | `runs/signoff.rst`, `runs/register_names.rst` |
 | fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | routed: +714.3 ps (36e4213) | sign-off `slack`, `timing/func/SS/setup.rpt` |
-| hold, FF | 10 ps uncertainty | routed: -2.9 ps at two endpoints (36e4213); **not met** | `runs/signoff.rst` |
+| hold, FF | 10 ps uncertainty | routed: -2.9 ps at two endpoints (36e4213), +0.9 ps after the ECO stage's threshold-voltage swaps on that layout (scratch); **not met** in a sign-off run | `runs/signoff.rst`, `runs/eco.rst` |
 | core insertion delay | at most 350 ps at SS, every sink | 321.1 ps on extracted wires, banks 280.8 ps (36e4213) | `scripts/check_targets.tcl` |
 | static IR drop | 2.4% at workload power (3% at 1.25 times) | 2.42% VDD and 2.32% VSS at 1.25 times the workload (estimate: banks at 4 mW) | sign-off `ir` and `scripts/ir_map.py` on 36e4213 |
-| slew, capacitance, fanout | the kit's limits | slew over 0.32 ns at 111 pins at SS (worst 0.386 ns), clock slew 63.9 ps against 60 ps at 22 pins at TT; **not met** | `runs/signoff.rst` |
+| slew, capacitance, fanout | the kit's limits | slew over 0.32 ns at 111 pins at SS (worst 0.386 ns), clock slew 63.9 ps against 60 ps at 22 pins at TT (36e4213); the ECO stage's swaps leave 67 pins on that layout (scratch); **not met** | `runs/signoff.rst`, `runs/eco.rst` |
 | power under the workload | (feeds the drop) | 116.08 mW, estimate with the banks at 4 mW | sign-off `power` on 36e4213 |
 | signal layers | M1 to M7; M8 and M9 supply only | no signal above M7 | `scripts/check_targets.tcl` and sign-off `routing` on 36e4213 |
 | routing, DRC, LVS | no overflow, no DRC, clean LVS | router clean after 17 passes; sign-off's DRC and LVS pass | `runs/routing.rst`, `runs/signoff.rst` |
-| equivalence | final netlist equal to the RTL | final equal to synthesised netlist; the RTL comparison fails on 2,549 registers, most likely by their names; **open** | `runs/signoff.rst` |
+| equivalence | final netlist equal to the RTL | 36e4213: final equal to synthesised netlist, RTL comparison failed on 2,549 registers by their names; 9b150a1: RTL comparison passes on the floorplan database (328 s); **open** until a routed layout passes | `runs/signoff.rst`, `runs/register_names.rst` |
 | gate-level simulation | the bench on both netlists | passes on the synthesised and final netlists; scan shift through all eight chains passes on the final netlist | sign-off `gatesim`, `scripts/scan_shift_sim` on 36e4213 |
 | port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` on the stitched placement, in CI (c745fa4) |
 | crossings, structure | every crossing listed; no unread input | pass | whole sign-off run on 36e4213 |
@@ -62,40 +63,45 @@ specification's 4 mW a bank are estimates.
 
 - Setup at SS. The routed design of 36e4213 misses by 141.9 ps on
   sign-off's extracted wires, at 2,345 endpoints, on the path from the
-  flush controller's `full_q` into the assign stage's `count_q`. The flush
-  region of that flow stood empty apart from the controller's registers,
-  because the placer keeps other cells out of a region, and packed the
-  rest of the core to 68%. Commit c745fa4 fixes the registers where the
-  region put them and places the whole design again without it
-  (`runs/flush_placement.rst`). On scratch runs of that script, setup reads
-  -1.9 ps after the clock tree and -36.6 ps on global routes after repair,
-  and CI's clean build meets the 20 ps margin at placement (+20.2 ps). The
-  new placement has not been routed. The clock tree spreads its sinks over
-  87 to 97 ps, and on the worst paths the launching register is clocked up
-  to 68 ps after the capturing one, so the tree is the next place to look.
-- Hold at FF misses by 2.9 ps at two endpoints of the routed design, and
-  111 pins break the 0.32 ns slew limit at SS (worst 0.386 ns). The route
-  stage repairs both on global routes only. The ECO stage now repairs slew
-  too, but a first trial on this layout saw only 9 of the 111 pins and was
-  stopped in its detailed route, so it has not yet produced a database.
-- Sign-off's comparison of the final netlist with the RTL fails on 2,549
-  of 8,702 registers. Synthesis names the bits of unpacked arrays by their
-  place in the flattened array (`u_assign.count_q[0][30]`), so 1,270
-  registers of the RTL find no partner by name, and the registers that
-  they feed then differ. The comparison of the final netlist with the
-  synthesised one and the bench on both netlists pass. The next synthesis
-  must keep the registers' names before the check is run again.
+  flush controller's `full_q` into the assign stage's `count_q`. Commit
+  c745fa4 places the design again around the flush registers without the
+  region that had packed the rest of the core (`runs/flush_placement.rst`),
+  and on the new netlist that reads -19.9 ps on global routes after repair
+  (`runs/register_names.rst`). The old layout lost another 36 ps between
+  global and detailed routes. The ECO stage's SLVT swaps take TNS on the
+  old layout from -155.1 ns to -75.0 ns but the worst path only to
+  -129.1 ps, because it is limited by wires and clock skew: on the worst
+  paths the launching register is clocked up to 68 ps after the capturing
+  one, so the tree is the next place to look.
+- Hold at FF (-2.9 ps at two endpoints) and slew (111 pins over 0.32 ns)
+  on the old layout. The route stage now repairs slew to 80% of the limit
+  on global routes, and the ECO stage swaps threshold voltages on the
+  routed database: on the old layout that fixed hold (+0.9 ps) and left 67
+  pins over the slew limit (`runs/eco.rst`).
+- Clock slew at TT (63.9 ps against 60 ps at 22 registers of the old
+  layout, two flops 65 um from their leaf buffer). Fixing it, like the last
+  slew violations, needs new wires. The detailed router, started again on
+  a saved database, routes every net anew, and with the kept nets fixed it
+  stopped on a pin without access (DRT-1231), so the ECO stage makes only
+  changes that keep every cell's drawing. Repairs that need new wires must
+  run in the routing session itself or before detailed routing.
+- Sign-off's comparison of the final netlist with the RTL failed on the old
+  layout, because synthesis had renamed the registers of unpacked arrays.
+  Commit 9b150a1 keeps the names, and the comparison passes on the new
+  netlist's floorplan database. It has yet to pass on a routed layout.
 - The first whole sign-off run read the routed layout of 36e4213 and
   ended in SIGNOFF FAIL: 23 checks passed, slack is open, and rtl,
-  clocks (clock slew 63.9 ps at TT against 60 ps at 22 pins), electrical,
-  record (no `runs/signoff.csv` yet) and routing (a stale pending row,
-  since removed) failed. `runs/signoff.rst` keeps the detail, and every
-  miss now stands in `signoff/pending`. The project's own checks passed on
-  that layout: target check (insertion delay 321.1 ps at SS, SLVT 20.7%),
-  scan shift through all eight chains, the IR map (2.42% at 1.25 times the
-  workload) and the four-state check on the RTL. Until this run, the target check
-  read the insertion delay without the extracted wires (231.7 ps on the
-  same layout), which is now fixed (`runs/own_checks.rst`).
+  clocks, electrical and record (no `runs/signoff.csv` yet) failed.
+  `runs/signoff.rst` keeps the detail, and every miss stands in
+  `signoff/pending`. The project's own checks passed on that layout:
+  target check (insertion delay 321.1 ps at SS, SLVT 20.7%), scan shift
+  through all eight chains, the IR map (2.42% at 1.25 times the workload)
+  and the four-state check on the RTL.
+- The detailed route of the new netlist spent over an hour of its tenth
+  pass (a pass over guide tiles, with 100 violations left) in one worker
+  on one thread, where the old layout's passes of that kind took seconds.
+  Its global route had 347 overflows, 189 of 213 reported boxes in the
+  south-east, where the read data of four banks run east along the edge.
 - The banks were tried on their side (66b5235). Detailed routing then found
   no access to the banks' pins (`runs/routing.rst`), so they stand upright
   again.
