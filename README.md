@@ -72,7 +72,10 @@ specification's 4 mW a bank are estimates.
   old layout from -155.1 ns to -75.0 ns but the worst path only to
   -129.1 ps, because it is limited by wires and clock skew: on the worst
   paths the launching register is clocked up to 68 ps after the capturing
-  one, so the tree is the next place to look.
+  one, so the tree is the next place to look. On the new clock tree, the
+  step from placement estimates to global routes on the same database is
+  about 55 ps of setup (`runs/estimates.rst`), so the early stages repair
+  against too kind a picture.
 - Hold at FF (-2.9 ps at two endpoints) and slew (111 pins over 0.32 ns)
   on the old layout. The route stage now repairs slew to 80% of the limit
   on global routes, and the ECO stage swaps threshold voltages on the
