@@ -39,3 +39,22 @@ moves hold at FF by 44 ps. The largest step is from the placement estimate
 to global routes on the same database (about 55 ps of setup). These
 probes do not say which nets carry it; that comparison, net by net, is the
 next step before any change to the margins of the early stages.
+
+Worst path of the new clock tree
+--------------------------------
+
+The worst path is the same on both estimates of the clock tree database,
+from ``u_regs.clear_follow`` into ``u_regs.counter[127]``, bit 31 of
+counter 3, and the clock reaches both ends within 8 ps of the same time
+on either estimate. The data path is a chain of 15 OR3 and OR4 gates, the
+carry of ``counter + increment``, about 40 ps a gate::
+
+    placement estimate    1126.9 data arrival, -1.0 slack
+    global route          1188.9 data arrival, -60.6 slack
+
+Each gate of the chain loses 1 to 4 ps to the routed wires, which adds up
+to 62 ps over the path. Synthesis maps the adders with ABC against the
+full 1,000 ps period (``ABC_CLOCK_PERIOD_IN_PS``), with no allowance for
+wires, clock skew, setup time or OCV, so a ripple carry of about 830 ps
+meets its target there. A synthesis target with that allowance taken off
+the period is the next change, and it gives a new netlist.

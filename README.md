@@ -74,8 +74,11 @@ specification's 4 mW a bank are estimates.
   paths the launching register is clocked up to 68 ps after the capturing
   one, so the tree is the next place to look. On the new clock tree, the
   step from placement estimates to global routes on the same database is
-  about 55 ps of setup (`runs/estimates.rst`), so the early stages repair
-  against too kind a picture.
+  about 55 ps of setup (`runs/estimates.rst`). The worst path there is
+  the carry of an event counter in `u_regs`, a chain of 15 OR gates that
+  synthesis built against the full 1,000 ps period, and each gate loses a
+  few picoseconds to the routed wires. A synthesis target that leaves
+  room for wires, skew, setup and OCV is the next change.
 - Hold at FF (-2.9 ps at two endpoints) and slew (111 pins over 0.32 ns)
   on the old layout. The route stage now repairs slew to 80% of the limit
   on global routes, and the ECO stage swaps threshold voltages on the
