@@ -45,8 +45,8 @@ Worst path of the new clock tree
 
 The worst path is the same on both estimates of the clock tree database,
 from ``u_regs.clear_follow`` into ``u_regs.counter[127]``, bit 31 of
-counter 3, and the clock reaches both ends within 8 ps of the same time
-on either estimate. The data path is a chain of 15 OR3 and OR4 gates, the
+counter 3, and the clock arrivals at its two ends differ by at most 8 ps
+between the estimates. The data path is a chain of 15 OR3 and OR4 gates, the
 carry of ``counter + increment``, about 40 ps a gate::
 
     placement estimate    1126.9 data arrival, -1.0 slack
