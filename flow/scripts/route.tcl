@@ -34,11 +34,13 @@ foreach {layer adjustment} {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
 }
 
 # Global route
-# The overflows left lie over the east column of banks, where M6 is the only horizontal layer open.
-# Five rounds of rerouting ran for over 20 minutes there without an end on commit d1acaca, so the
-# router stops after two, and the detailed router takes what is left.
+# The egress read registers sit in the south-east corner, so the read data of the four southern
+# banks run east over the third pair of banks, where M6 is the only horizontal layer open. After
+# two rounds of rerouting 347 overflows were left there, and detailed routing spent over an hour in
+# one worker on its tenth pass. Five rounds leave none, for 42 ps of worst slack on the detours
+# (-102.4 against -60.6 ps) and about the same total (-12.4 against -11.6 ns).
 pin_access
-global_route -congestion_iterations 2 -allow_congestion -congestion_report_file $reports/7_congestion.rpt -verbose
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route"
 
