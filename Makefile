@@ -35,7 +35,7 @@ ci-early: stitch
 SIGNOFF_OUT := build/signoff/savannah_ser
 signoff: finish views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
 	for check in check-targets scan-shift x-check ir-map; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -76,9 +76,8 @@ threads, and then stopped::
 
     [ERROR DRT-1231] Pin u_egress.u_head.q\[492\]$_DFF_P_/SE does not have access point
 
-The router gives no way to take only a few new nets into a routed
-database read from disk, so the stage now makes only changes that keep
-every cell's drawing.
+The stage therefore makes only changes that keep every cell's drawing,
+until the router can be made to take a few nets (below).
 
 Threshold voltage only
 ----------------------
@@ -101,3 +100,26 @@ registers over 58 ps of clock slew 30      30
 
 The clock slew and the slew of nets whose driver is already SLVT need new
 wires, and stay open.
+
+Routing a few nets into the routed database
+-------------------------------------------
+
+The routed database keeps the route stage's guides for every net (68,703
+on 36e4213), and the detailed router routes every net that has a guide,
+which is why the first version rerouted the whole design. A probe on the
+same layout (three threads, beside the route of the new netlist) removed
+the wires of 22 signal nets, ran ``global_route -start_incremental`` and
+``-end_incremental``, and then cleared the guides of every net that kept
+its wires. Track assignment then took only the changed nets, and the
+first pass found nothing to mend::
+
+    [INFO DRT-0184] Done with 87 vertical wires in 7 frboxes and 61 horizontal wires in 5 frboxes.
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        Completing 20% with 0 violations.
+
+The pass still visits every tile of the die, and it had reached 20% after
+30 minutes on three threads of a loaded machine when the probe was
+stopped to free the cores, so its full time and its end state are not
+known. The stage with buffers for slew, hold and clock leaves, routed this
+way, is the next trial on a routed layout of the new netlist.

@@ -56,5 +56,28 @@ Each gate of the chain loses 1 to 4 ps to the routed wires, which adds up
 to 62 ps over the path. Synthesis maps the adders with ABC against the
 full 1,000 ps period (``ABC_CLOCK_PERIOD_IN_PS``), with no allowance for
 wires, clock skew, setup time or OCV, so a ripple carry of about 830 ps
-meets its target there. A synthesis target with that allowance taken off
-the period is the next change, and it gives a new netlist.
+meets its target there.
+
+Synthesis target
+----------------
+
+Two scratch syntheses of the frozen RTL tested that idea, each with the
+committed ``flow/config.mk`` and one setting changed on make's command
+line. Slack is from OpenSTA on the synthesised netlist at SS with the
+functional constraints and no wires, so it shows only the logic:
+
+=================================== ========== ========= ================
+Synthesis                           cells      area      worst slack
+=================================== ========== ========= ================
+committed (speed script, 1,000 ps)  57,491     10,025    +157.9 ps
+``ABC_CLOCK_PERIOD_IN_PS = 700``    57,491     10,025    (same netlist)
+``ABC_AREA = 1``, 700 ps            64,009     10,326    +53.3 ps
+=================================== ========== ========= ================
+
+The flow's speed script (``&if -g``, ``&nf`` and ``&syn2`` rounds, then
+``buffer``, ``upsize`` and ``dnsize``) does not use the period, and the
+700 ps run wrote a netlist identical byte for byte. The other ABC script
+maps against the period but gave slower logic with 11% more cells. The
+committed synthesis therefore stays. The logic alone leaves 158 ps, so the
+setup misses come from the wires and the clock tree, and the counter
+carry is left to repair and threshold voltages.
