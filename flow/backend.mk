@@ -24,9 +24,10 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/inputs/route.sha256
 		flow/scripts/route.tcl
 
 # Timing ECO on the routed database: setup, hold and slew on extracted wires, by threshold voltage
-$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/7_route.odb flow/scripts/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/7_route.odb))
+$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/7_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/7_route.odb))
 eco: $(FLOW_BUILD)/8_eco.odb
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/inputs/eco.sha256
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_extract.log flow/scripts/extract.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_eco.log flow/scripts/eco.tcl
 
 # Fill, database, DEF, netlist, GDS and picture

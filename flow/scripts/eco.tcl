@@ -29,15 +29,15 @@ proc report_slack {label} {
 }
 
 # Extracted parasitics
-# The router's wires are extracted with the kit's rules and its via resistances, which the
-# technology file leaves at zero. The same figures serve both corners.
+# The routed wires come from extract.tcl, with the kit's rules and via resistances, since
+# extraction in this session would drop the router's patches from the database that is written
+# here. The same figures serve both corners, and the via resistances stay in the database for the
+# later extractions.
 foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
   [[ord::get_db_tech] findLayer $cut] setResistance $ohms
 }
-extract_parasitics -ext_model_file $::env(ASAP7_DIR)/rcx_patterns.rules
-write_spef $build/objects/8_eco_start.spef
-read_spef -corner slow $build/objects/8_eco_start.spef
-read_spef -corner fast $build/objects/8_eco_start.spef
+read_spef -corner slow $build/objects/7_route.spef
+read_spef -corner fast $build/objects/7_route.spef
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/8_eco_electrical_start.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 > $reports/8_eco_setup_start.rpt
