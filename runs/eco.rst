@@ -123,3 +123,33 @@ The pass still visits every tile of the die, and it had reached 20% after
 stopped to free the cores, so its full time and its end state are not
 known. The stage with buffers for slew, hold and clock leaves, routed this
 way, is the next trial on a routed layout of the new netlist.
+
+On the routed layout of e383884
+-------------------------------
+
+The committed stage (threshold voltages only), run by ``make signoff``
+with four threads in about 7 minutes::
+
+    start slow: setup WNS -52.1 ps TNS -19114.6 ps, hold WNS 16.4 ps TNS 0.0 ps
+    start fast: setup WNS 222.8 ps TNS 0.0 ps, hold WNS -0.1 ps TNS -0.1 ps
+    ECO: 2257 cells swapped to SLVT on failing paths
+    ECO: 2 cells swapped to RVT on failing hold paths
+    ECO: 1 drivers of nets over the slew limit, 1 swapped to SLVT
+    after the ECO slow: setup WNS -23.6 ps TNS -315.9 ps, hold WNS 16.4 ps TNS 0.0 ps
+    after the ECO fast: setup WNS 222.8 ps TNS 0.0 ps, hold WNS 0.2 ps TNS 0.0 ps
+    after the ECO: clock slew at registers up to 57.2 ps, 0 over 58 ps
+
+================== ========== ========== ========== ==========
+Figure             start      round 1    round 2    round 3
+================== ========== ========== ========== ==========
+cells swapped                 2,108      123        26
+setup WNS (ps)     -52.1      -37.1      -27.1      -23.6
+setup TNS (ns)     -19.1      -1.75      -0.57      -0.32
+================== ========== ========== ========== ==========
+
+The worst path left runs from ``u_match.m_hit[3][3]`` into the bucket
+table's ``write_key_q``. Its last two cells are the smallest of their
+kind on large loads: an OAI21x1 with 15 fanouts and 14.4 fF (160 ps of
+slew) and an AO21x1 on a 16.2 fF wire (108 ps of delay). A swap of
+threshold voltage cannot size them, and a larger cell needs new wires, so
+they wait for the stage with buffers and sizing (above).

@@ -66,10 +66,32 @@ Same clock-tree database, make on twelve threads::
     repaired fast: setup WNS 231.3 ps TNS 0.0 ps, hold WNS 5.0 ps TNS 0.0 ps
 
 Repair on the global routes took setup from -102.4 ps to -26.6 ps, against
--19.9 ps from the 347-overflow routes of the first attempt. The first pass
-of detailed routing left 39,422 violations in 33 minutes, about as many as
-the first attempt's 38,984. The rest of the route had not finished when
-this was written.
+-19.9 ps from the 347-overflow routes of the first attempt, and global
+routing after each repair reported no overflow. Detailed routing then took
+2 h 13 min and ended clean after ten passes, with no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 24:24:56, elapsed time = 02:13:06, memory = 14099.48 (MB), peak = 16398.85 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+===== ============================== ==============================
+Pass  3adfbbe (347 overflows)        e383884 (no overflow)
+===== ============================== ==============================
+0     38,984                         39,422
+1     9,475                          9,810
+2     8,798                          8,897
+3     724                            572
+4     196                            33
+5-8   135 to 100, optimization       8 to 1, guide tiles
+9     guide tiles, stopped after     0, stubborn tiles
+      over two hours in one worker
+===== ============================== ==============================
+
+The first three passes cost the same on both, so their markers come from
+the density of the cells and pins, not from the overflows. The overflows
+left about a hundred markers that the later passes could not clear, and
+without them the router reached the guide-tile passes with 33 and
+finished in minutes.
 
 Placement of the read registers
 -------------------------------
@@ -79,12 +101,28 @@ The plan puts the read registers beside the banks. A scratch variant of
 the bank's inner end during global placement, so that the read data leave
 each channel as register outputs.
 
-========================================= ============ ============
+========================================= ============ =====================
 Figure                                    committed    read registers held
-========================================= ============ ============
+========================================= ============ =====================
 setup WNS at SS after placement (ps)      +16.2        +20.2
 cell area after placement (um2)           11,183       11,222
-========================================= ============ ============
+clock insertion at SS (ps)                307.8        319.5
+insertion spread (ps)                     94.2         66.6
+setup WNS after the clock tree (ps)       -1.0         +0.5
+hold WNS at FF after the clock tree (ps)  +4.0         +3.6
+global-route overflows, two rounds        347          70
+setup WNS on those routes (ps)            -60.6        -55.4
+setup TNS on those routes (ns)            -11.6        -35.4
+========================================= ============ =====================
 
-The clock tree and global route of the variant had not finished when this
-was written.
+The variant ran the committed stitch and clock tree scripts and the
+global-route probe above (two rounds, after pin access), on three threads.
+It leaves a fifth of the overflows, which lie on M6 and M4 as before, and
+a little better worst slack, but three times the total. A second probe
+counted the 1,648 failing endpoints by register. None is in the egress:
+they lie in the match and assign stages (``u_assign.lane_record`` 488,
+``u_bucket_table.g_key`` 189, ``u_match.match_record`` 137,
+``u_assign.lane_onehot`` 127, ``u_match.m_hit`` 123, then the key, slot and
+count registers). So the read data did leave the south-east corner, but
+the rest of the placement moved with them, and why the ingress side lost
+slack has not been read yet. The variant is not committed.

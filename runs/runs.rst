@@ -319,3 +319,93 @@ counts the detailed router's markers.
      - 
      - 
      - ``register_names.rst``
+   * - synthesis with a 700 ps ABC period (scratch)
+     - 22e12c3, flow 8c1eb54 with ABC_CLOCK_PERIOD_IN_PS = 700
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,025 (netlist unchanged)
+     - ``estimates.rst``
+   * - synthesis with the ABC area script (scratch)
+     - 22e12c3, flow 8c1eb54 with ABC_AREA = 1
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,326
+     - ``estimates.rst``
+   * - global-route probe, two rounds
+     - 22e12c3, flow 3adfbbe
+     - global route of the clock tree, no repair
+     - -60.6
+     - -11.6
+     - 
+     - 347
+     - 
+     - 
+     - ``route_new_netlist.rst``
+   * - global-route probe, five rounds
+     - 22e12c3, flow 3adfbbe
+     - global route of the clock tree, no repair
+     - -102.4
+     - -12.4
+     - 
+     - 0
+     - 
+     - 
+     - ``route_new_netlist.rst``
+   * - global-route probe, ten rounds
+     - 22e12c3, flow 3adfbbe
+     - global route of the clock tree, no repair
+     - -94.2
+     - -21.4
+     - 
+     - 0
+     - 
+     - 
+     - ``route_new_netlist.rst``
+   * - route with five rounds
+     - 22e12c3, flow e383884
+     - global route and repair
+     - -26.6
+     - -2.29
+     - +5.0 at FF
+     - 0
+     - 
+     - 
+     - ``route_new_netlist.rst``
+   * - read registers beside the banks (scratch)
+     - 22e12c3, flow e383884 with a scratch placement
+     - placement
+     - +20.2
+     - 
+     - 
+     - 
+     - 
+     - 11,222
+     - ``route_new_netlist.rst``
+   * - read registers beside the banks (scratch)
+     - 22e12c3, flow e383884 with a scratch placement
+     - clock tree and repair
+     - +0.5
+     - 0
+     - +3.6 at FF
+     - 
+     - 
+     - 
+     - ``route_new_netlist.rst``
+   * - read registers beside the banks (scratch)
+     - 22e12c3, flow e383884 with a scratch placement
+     - global route of the clock tree, two rounds, no repair
+     - -55.4
+     - -35.4
+     - 
+     - 70
+     - 
+     - 
+     - ``route_new_netlist.rst``
