@@ -409,3 +409,13 @@ counts the detailed router's markers.
      - 
      - 
      - ``route_new_netlist.rst``
+   * - full route, five rounds, ECO by threshold voltage
+     - 22e12c3, flow 7a7bf3c (route of e383884)
+     - detailed route, ECO, finish, sign-off
+     - -23.6
+     - -0.32
+     - +0.2 at FF
+     - 0
+     - 0
+     - 11,831
+     - ``route_new_netlist.rst``, ``eco.rst``, ``signoff.rst``

@@ -1,5 +1,82 @@
-First whole sign-off run
-========================
+Whole sign-off runs
+===================
+
+Run of 7a7bf3c
+--------------
+
+``make signoff SIGNOFF_CORES=14`` rebuilt the ECO stage, fill, GDS and
+views on the routed database of e383884 (``route_new_netlist.rst``; the
+route stage is unchanged since), then ran ``signoff run`` with ``--record``
+and the project's own checks. The run started at 21:20 with the pending
+list of fdd0a52.
+
+======================= ======== =============================================================
+Check                   Result   Figures and notes
+======================= ======== =============================================================
+lock, design, size,     PASS
+structure, placement,
+grid, macros
+bench, coverage,        PASS     as on the RTL
+mutants, gatesim
+equiv                   PASS     final against synthesised netlist, ``scan_en`` at 0
+rtl                     FAIL     the comparison itself passes (2 of 31,419 points on random
+                                 cycles); it failed only on the pending row of the old
+                                 layout, under which nothing fails any more
+crossings               PASS
+parasitics, corners     PASS
+power, ir               PASS     banks at the specification's 4 mW
+lvs                     PASS     metal and vias traced to the cells' pins
+drc                     PASS     44 of 216 windows; 53,407 markers in 16 rules that stock
+                                 blocks also break, not judged
+routing                 PASS
+electrical              OPEN     slew over 0.32 ns at 10 pins at SS, 3 at TT, 23 at FF;
+                                 ``scan_in[6]`` without a port buffer
+slack                   OPEN     setup at SS in ``func`` -23.6 ps, 46 of 20,228 endpoints;
+                                 hold passes
+======================= ======== =============================================================
+
+The tool's lines for the misses::
+
+    fail slew/func/SS: 10 pins over; worst _053416_/A1 0.322 ns (at most 0.32), _053415_/A 0.322 ns (at most 0.32)
+    fail slew/func/FF: 23 pins over; worst _053416_/A1 0.3349 ns (at most 0.32), _053415_/A 0.3348 ns (at most 0.32)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[6]
+    fail setup/func/SS: -0.023597 ns (at least 0), u_match.m_hit[3][3]$_DFFE_PP_/QN to u_bucket_table.g_key[4].write_key_q[15]$_DFF_P_/D; 46 of 20228 endpoints miss, by 0.3159 ns in all
+
+The fabric clock meets setup by 760.8 ps. The project's own checks on
+the same layout::
+
+    PASS SLVT 14927 of 65085 cells, 22.9% (at most 35%)
+    PASS clk insertion at SS 307.6 ps at u_assign.unread_q[6][3]$_SDFF_PN0_/CLK, banks 276.0 ps, over 9696 sinks (at most 350 ps, 0 without arrival)
+    CHECK TARGETS PASS
+    X-CHECK PASS: 2000 cycles after reset, no control output unknown
+    IR MAP PASS: worst 2.40% against 3.0%
+
+``scan_in[6]`` comes straight from the port to the first flop of chain 6:
+the stitching script joins each scan input to its chain directly, and the
+hold repair after the clock tree put a buffer on the other seven inputs
+(``hold27794`` on ``scan_in[5]``, ``hold27556`` on ``scan_in[7]``).
+
+The constraint audits (``exceptions``, ``constrained``, ``sdc``), the
+clock checks, goals and record were still running at 22:16, after 56
+minutes, when this record was written, so the run has no verdict here
+yet.
+
+An earlier ``make signoff`` of e383884, with the ECO stage as committed
+before 7a7bf3c, was stopped after its layout checks had failed. That
+stage wrote its database after ``extract_parasitics``, and the routing
+check said why::
+
+    fail rules/Min_Area/M2: 19819 in .../routing/violations.txt: _000005_ at 65.097 7.173 um, ...
+    fail rules/Corner_Spacing/M3: 7858 in .../routing/violations.txt: ...
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+DRC failed on the same markers (12,796 of V1.M2.EN.2 among them) and LVS
+on ten M2 shapes of the database that the GDS lacked. Extraction now runs
+in a session of its own (``flow/scripts/extract.tcl``) that writes only
+the SPEF, and the run above passed DRC, LVS and routing.
+
+First run (36e4213)
+-------------------
 
 ``signoff run signoff/savannah_ser.toml -j 8`` read the routed layout of
 flow commit 36e4213 (RTL 22e12c3) after ``make finish``, from a checkout of
