@@ -56,10 +56,20 @@ the stitching script joins each scan input to its chain directly, and the
 hold repair after the clock tree put a buffer on the other seven inputs
 (``hold27794`` on ``scan_in[5]``, ``hold27556`` on ``scan_in[7]``).
 
-The constraint audits (``exceptions``, ``constrained``, ``sdc``), the
-clock checks, goals and record were still running at 22:16, after 56
-minutes, when this record was written, so the run has no verdict here
-yet.
+The run ended at 22:27 with 15 figures written to ``runs/signoff.csv``::
+
+    ERROR sdc          0 of 1 items passed, 4002 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    OPEN  clocks       0 of 1 items passed, 4002 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row savannah_ser:record: remove the row
+    figures: ... power_mw=114.1 period_ns=1 setup_slack_ns=-0.023597 hold_slack_ns=0.000203
+    SIGNOFF FAIL savannah_ser (not signed off): 21 passed; failed: rtl, sdc, constrained, exceptions, record; open: slack, clocks, electrical
+
+The constraint audit, which took about 30 minutes on 36e4213, ran past
+the 60-minute limit here, so sdc, constrained, exceptions and the clock
+checks that wait on it were not judged. They stand in the pending list,
+and the rtl and record rows are gone.
 
 An earlier ``make signoff`` of e383884, with the ECO stage as committed
 before 7a7bf3c, was stopped after its layout checks had failed. That

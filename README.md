@@ -17,11 +17,12 @@ north edges of the core. Synthesis keeps the RTL's register names
 assign stage (c745fa4), and global routing reroutes five rounds, which
 leaves no overflow (e383884). Flow commit 7a7bf3c took that netlist to a
 routed database, an ECO stage of threshold-voltage swaps and GDS with
-`make signoff`. When these figures were written, its whole sign-off run
-had finished every check but the constraint audits, the clock checks,
-goals and record. Of those finished, slack and electrical are open on
-their pending rows, rtl failed only because its pending row from the old
-layout no longer has a miss under it, and the rest passed. Setup at SS misses by 23.6 ps at 46 endpoints, 10 pins exceed the slew
+`make signoff`. Its whole sign-off run ended in SIGNOFF FAIL with 21
+checks passed: slack, electrical and clocks are open on their pending
+rows, the constraint audits (sdc, constrained, exceptions) ran past
+sign-off's 60-minute limit on the routed netlist and were not judged, and
+rtl and record failed only on pending rows of the old layout that no
+longer have a miss under them (both rows are now gone). Setup at SS misses by 23.6 ps at 46 endpoints, 10 pins exceed the slew
 limit at SS by up to 2 ps (23 at FF by up to 15 ps), and one scan input
 reaches its chain without a port buffer. DRC, LVS, routing, the RTL
 comparison, hold, IR drop and the function checks pass.
@@ -51,7 +52,7 @@ specification's 4 mW a bank are estimates.
 | core insertion delay | at most 350 ps at SS, every sink | 307.6 ps on extracted wires, banks 276.0 ps | `scripts/check_targets.tcl` on 7a7bf3c |
 | static IR drop | 2.4% at workload power (3% at 1.25 times) | 2.40% VDD and 2.34% VSS at 1.25 times the workload (estimate: banks at 4 mW) | sign-off `ir` and `scripts/ir_map.py` on 7a7bf3c |
 | slew, capacitance, fanout | the kit's limits | slew over 0.32 ns at 10 pins at SS (worst 0.322 ns), 3 at TT, 23 at FF (worst 0.335 ns); capacitance met; **not met** | whole sign-off run on 7a7bf3c |
-| power under the workload | (feeds the drop) | 116.08 mW, estimate with the banks at 4 mW | sign-off `power` on 36e4213 |
+| power under the workload | (feeds the drop) | 114.1 mW, estimate with the banks at 4 mW | sign-off `power` on 7a7bf3c |
 | signal layers | M1 to M7; M8 and M9 supply only | no signal above M7 | `scripts/check_targets.tcl` and sign-off `routing` on 7a7bf3c |
 | routing, DRC, LVS | no overflow, no DRC, clean LVS | no global-route overflow; router clean after 10 passes; sign-off's routing, DRC and LVS pass | `runs/route_new_netlist.rst`, whole sign-off run on 7a7bf3c |
 | equivalence | final netlist equal to the RTL | final netlist equal to the synthesised one and to the RTL (2 of 31,419 compare points on 20,000 random cycles) | whole sign-off run on 7a7bf3c (`equiv`, `rtl`) |
@@ -79,10 +80,13 @@ specification's 4 mW a bank are estimates.
   Stitching joins each scan input to its chain directly, and the hold
   repair after the clock tree put a buffer on the other seven. The
   stitching script must add the port buffers itself.
-- Clock slew. The old layout broke the 60 ps limit at TT at 22 registers.
-  On 7a7bf3c the ECO stage reads at most 57.2 ps at SS at the registers,
-  but sign-off's clock checks of that layout had not finished when this
-  was written, so the pending row stays.
+- Clock slew and the constraint audits. The old layout broke the 60 ps
+  clock slew limit at TT at 22 registers. On 7a7bf3c the ECO stage reads
+  at most 57.2 ps at SS at the registers, but sign-off's clock checks wait
+  on its constraint audit, which ran past its 60-minute limit on the routed
+  netlist (it took about 30 minutes on 36e4213), so clocks, sdc,
+  constrained and exceptions were not judged and stand in the pending
+  list.
 - The read data of the four southern banks run east along the south edge
   to the egress read registers in the south-east corner. Five rounds of
   global rerouting clear the overflow there at some cost in setup on the
