@@ -23,12 +23,14 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/inputs/route.sha256
 	$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/7_route.log \
 		flow/scripts/route.tcl
 
-# Timing ECO on the routed database: setup, hold and slew on extracted wires, by threshold voltage
+# Timing ECO on the routed database: threshold voltages, then buffers and sizes for setup, slew,
+# hold, port buffers and clock leaves, whose nets are routed again on the router's threads
 $(eval $(call flow_stamp,eco,$(FLOW_BUILD)/7_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/7_route.odb))
 eco: $(FLOW_BUILD)/8_eco.odb
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/inputs/eco.sha256
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_extract.log flow/scripts/extract.tcl
-	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_eco.log flow/scripts/eco.tcl
+	$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco.log \
+		flow/scripts/eco.tcl
 
 # Fill, database, DEF, netlist, GDS and picture
 $(eval $(call flow_stamp,finish,$(FLOW_BUILD)/8_eco.odb flow/scripts/finish.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco.odb))

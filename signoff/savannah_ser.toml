@@ -2,6 +2,10 @@
 include = ["signoff/savannah_ser.limits.toml", "signoff/savannah_ser.bumps.toml"]
 design = "design.json"
 
+# The constraint audit traces each of the 1,352 ports alone on the routed netlist, on one thread, for
+# about an hour in each mode, which is sign-off's whole time-out
+patience = 3
+
 [files]
 synth = "build/savannah_ser/1_synth.v"
 odb = "build/savannah_ser/final.odb"

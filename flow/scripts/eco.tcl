@@ -1,8 +1,7 @@
 # Timing ECO on the routed database of savannah_ser
-# Every change here keeps the cell's drawing, so the routed wires stand. The detailed router,
-# started again on a saved database, routes every net anew, and with the kept nets fixed it stopped
-# on a pin without access (DRT-1231); changes that need new wires wait for a router that can take
-# them.
+# Threshold-voltage swaps keep each cell's drawing, so they come first and leave the wires alone.
+# Buffers, sizing and new port and clock buffers then mend what swaps cannot, and only the nets
+# that those touch are routed again.
 source [file join [file dirname [info script]] open.tcl]
 
 read_stage 7_route
@@ -153,21 +152,372 @@ dict for {name sta_inst} $drivers {
 }
 puts "ECO: [dict size $drivers] drivers of nets over the slew limit, $slew_swaps swapped to SLVT"
 
-# Result
-report_slack "after the ECO"
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/8_eco_electrical.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $reports/8_eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/8_eco_hold.rpt
-set worst 0.0
-set over 0
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max_rise]
-  set worst [expr {max($worst, $slew)}]
-  if {$slew > 58.0} {
-    incr over
+# Repairs that add cells
+# What threshold voltages cannot mend gets new cells: slew buffers, useful skew, sizing and
+# buffering for setup, port buffers, hold buffers and buffers for distant clock sinks. New nets have
+# no extracted wires, so repair reads them from wire load models (EST-0027).
+report_slack "after the swaps"
+# A cell keeps its wires when only its threshold voltage changes, since the three flavours share
+# one drawing.
+proc drawing {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} base
+  return [list $base [$inst getLocation]]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [drawing $inst]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
   }
 }
-puts [format "after the ECO: clock slew at registers up to %.1f ps, %d over 58 ps" $worst $over]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_routing_layers -signal M2-M7 -clock M5-M7
+foreach {layer adjustment} {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 
+# Registers on port paths
+# The scan ports are left out, since the scan enable reaches every flop and sign-off counts port
+# registers in the functional mode.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend outputs $port
+  }
+}
+proc is_register {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" && ([$inst findITerm QN] ne "NULL" || [$inst findITerm Q] ne "NULL")}
+}
+set port_registers {}
+set seen {}
+set queue {}
+foreach port $inputs {
+  lappend queue [[$block findBTerm [get_full_name $port]] getNet]
+}
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_register $inst]} {
+      dict set port_registers [$inst getName] $inst
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+set seen {}
+set queue {}
+foreach port $outputs {
+  lappend queue [[$block findBTerm [get_full_name $port]] getNet]
+}
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_register $inst]} {
+      dict set port_registers [$inst getName] $inst
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+}
+puts "ECO: [dict size $port_registers] registers on port paths"
+
+# Useful skew
+# The key registers of the bucket table miss setup by up to 24 ps while their own paths out keep
+# over 250 ps, because their leaves lie 40 ps earlier in the tree than the match registers that
+# launch into them. A failing register off the port paths whose paths out keep at least 50 ps and
+# whose input keeps 40 ps of hold slack moves to a buffer of its own on its leaf, one buffer a leaf,
+# in two rounds so that a register freed by the first round can follow in the second.
+set skew_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+set skewed 0
+for {set round 1} {$round <= 2} {incr round} {
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max 0.0 -corner slow] {
+    lappend failing [$path_end pin]
+  }
+  set leaves {}
+  foreach pin $failing {
+    set inst [lindex [get_cells -of_objects $pin] 0]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {![llength $clock_pin] || [get_property $pin slack_min] < 40.0} continue
+    if {[dict exists $port_registers [get_full_name $inst]]} continue
+    set leaf [get_nets -of_objects $clock_pin]
+    if {[string match clknet_skew_* [get_full_name $leaf]]} continue
+    set out_slack 1e9
+    foreach output [get_pins -of_objects $inst -filter "direction==output"] {
+      set out_slack [expr {min($out_slack, [get_property $output slack_max])}]
+    }
+    if {$out_slack < 50.0} continue
+    dict lappend leaves [get_full_name $leaf] $clock_pin
+  }
+  dict for {leaf pins} $leaves {
+    insert_buffer -buffer_cell $skew_cell -net [get_nets $leaf] -load_pins $pins \
+      -buffer_name clkbuf_skew_$skewed -net_name clknet_skew_$skewed
+    set branch [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    $branch setSigType CLOCK
+    puts "[$branch getName]: [llength $pins] registers of $leaf"
+    incr skewed
+  }
+  report_slack "useful skew round $round, [dict size $leaves] leaves"
+}
+puts "ECO: $skewed skew buffers"
+
+# Port registers held to the mean
+# Sign-off holds every register on a port path within 50 ps of their mean clock arrival. The
+# counters behind their own clock gates arrive up to 64 ps early at SS, so each port register more
+# than 35 ps early moves behind two buffers of its own on its leaf, which add about 35 ps.
+set arrivals {}
+dict for {name inst} $port_registers {
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {[llength $clock_pin]} {
+    set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+    dict lappend arrivals $clock [list $clock_pin [get_property $clock_pin arrival_max_rise]]
+  }
+}
+set early_leaves {}
+dict for {clock entries} $arrivals {
+  set total 0.0
+  foreach entry $entries {
+    set total [expr {$total + [lindex $entry 1]}]
+  }
+  set mean [expr {$total / [llength $entries]}]
+  puts [format "ECO: %d port registers on %s, mean clock arrival %.1f ps at SS" [llength $entries] $clock $mean]
+  foreach entry $entries {
+    lassign $entry clock_pin arrival
+    if {$arrival < $mean - 35.0} {
+      dict lappend early_leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+  }
+}
+set delayed 0
+dict for {leaf pins} $early_leaves {
+  insert_buffer -buffer_cell $skew_cell -net [get_nets $leaf] -load_pins $pins \
+    -buffer_name clkbuf_port_$delayed -net_name clknet_port_$delayed
+  set branch [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  $branch setSigType CLOCK
+  insert_buffer -buffer_cell $skew_cell -net [get_nets [$branch getName]] \
+    -buffer_name clkbuf_port_late_$delayed -net_name clknet_port_late_$delayed
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  puts "$leaf: [llength $pins] port registers behind two buffers"
+  incr delayed
+}
+dict for {clock entries} $arrivals {
+  set latest 0.0
+  set earliest 1e9
+  foreach entry $entries {
+    set arrival [get_property [lindex $entry 0] arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  puts [format "ECO: port registers on %s now from %.1f to %.1f ps" $clock $earliest $latest]
+}
+puts "ECO: $delayed leaves delayed"
+report_slack "port registers"
+
+# Setup repair
+# Registers keep their size, since a larger flop would take its clock leaf and scan enable net,
+# with hundreds of pins, back to the router. A first trial that let them grow stopped in detailed
+# routing on a scan enable pin without access (DRT-1231).
+set_dont_touch [all_registers -cells]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 150 -verbose
+unset_dont_touch [all_registers -cells]
+report_slack "after setup repair"
+
+# Port buffers
+# Stitching joins each scan input straight to the first flop of its chain, and the clock tree
+# stage's hold repair put a buffer behind all but one. Every input that still meets a cell other
+# than a buffer gets a buffer of its own at the core's edge beside the port.
+set port_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} continue
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set label [string map {[ _ ] {}} [$port getName]]
+  insert_buffer -buffer_cell $port_cell -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name ${label}_port_buffer -net_name ${label}_buffered
+  puts "[$port getName]: port buffer at ([format %.1f $x], [format %.1f $y])"
+  incr port_buffers
+}
+puts "ECO: $port_buffers port buffers"
+
+# Hold repair
+repair_timing -hold -hold_margin 5 -max_iterations 500 -verbose
+
+# Clock leaves with distant registers
+# A leaf buffer can be left with a few registers far from the rest of its cluster, and the slew
+# there comes from the wire. Registers of such a leaf that see 10 ps more than its nearest one get
+# a buffer of their own, halfway along the wire. The limit is read at SS against 58 ps, since the
+# wire makes SS and TT nearly equal and sign-off holds TT to 60 ps.
+set clock_slew_limit 58.0
+set split_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set slow_leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max_rise] > $clock_slew_limit || [get_property $pin slew_max_fall] > $clock_slew_limit} {
+    set leaf [get_nets -of_objects $pin]
+    dict set slow_leaves [get_full_name $leaf] $leaf
+  }
+}
+set split 0
+dict for {name leaf} $slow_leaves {
+  set net [sta::sta_to_db_net $leaf]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set sinks [get_pins -of_objects $leaf -filter "direction==input"]
+  set nearest $clock_slew_limit
+  foreach pin $sinks {
+    set nearest [expr {min($nearest, [get_property $pin slew_max_rise])}]
+  }
+  set distant {}
+  set x 0
+  set y 0
+  foreach pin $sinks {
+    if {[get_property $pin slew_max_rise] > max($clock_slew_limit - 10.0, $nearest + 10.0)} {
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend distant $iterm
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $distant]} continue
+  set box [[$driver getInst] getBBox]
+  set middle_x [expr {($x / [llength $distant] + ([$box xMin] + [$box xMax]) / 2) / 2}]
+  set middle_y [expr {($y / [llength $distant] + ([$box yMin] + [$box yMax]) / 2) / 2}]
+  set buffer [odb::dbInst_create $block $split_buffer clkbuf_eco_$split]
+  set branch [odb::dbNet_create $block clknet_eco_$split]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $distant {
+    $iterm connect $branch
+  }
+  $buffer setLocation $middle_x $middle_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: %d of %d registers on a buffer at (%.1f, %.1f)" $name [llength $distant] [llength $sinks] \
+    [expr {double($middle_x) / $dbu}] [expr {double($middle_y) / $dbu}]]
+  incr split
+}
+puts "ECO: $split clock leaves split"
+global_connect
+
+# Only new and resized cells move
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [drawing $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_slack "placed"
+
+# New wiring for every net whose pins changed or whose cells moved or changed size
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [drawing $inst]} {
+    dict set changed_cells $name 1
+  }
+}
+set rewired {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rewired $name 1
+  }
+}
+puts "ECO: [dict size $changed_cells] cells added, resized or moved, [dict size $rewired] nets to route again"
+foreach name [dict keys $rewired] {
+  set pins [llength [[$block findNet $name] getITerms]]
+  if {$pins > 20} {
+    puts "ECO: $name with $pins pins to route again"
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_congestion.rpt
+
+# Detailed route of the changed nets
+# The database keeps the route stage's guides for every net, and the router routes again every net
+# that has guides. Only the changed nets keep theirs, so the rest keep their wires as they are.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $rewired [$net getName]]} {
+    $net clearGuides
+  }
+}
+write_db $build/8_eco_placed.odb
+detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 20 -verbose 1
+if {![design_is_routed]} {
+  error "nets left unrouted"
+}
+
+# Result
+# Extraction here would drop the router's patches from the database written below, so the
+# extracted result is read by the next session.
+if {[check_antennas -report_file $reports/8_eco_antennas.rpt] > 0} {
+  error "antenna violations after the ECO's routing"
+}
 write_stage 8_eco
