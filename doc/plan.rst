@@ -304,6 +304,14 @@ buffers gave 374.7 ps of insertion delay on the same placement, over the
 350 ps cap, and SLVT buffers 323.8 ps. They add fewer than 1,000 cells to
 the SLVT count.
 
+After routing, the ECO stage moves some registers off their leaves. Key
+registers of the bucket table that miss setup while their own paths out
+keep 50 ps or more go behind a BUFx4f of their own, which gives them about
+20 ps of useful skew. Port registers are never moved that way, since the
+clock check holds them within 50 ps of their mean arrival. The event
+counters of ``u_regs`` sit behind their own clock gates and reach their
+registers about 64 ps early at SS, so their leaves go behind two buffers.
+
 Floorplan
 ---------
 

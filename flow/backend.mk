@@ -24,13 +24,19 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/inputs/route.sha256
 		flow/scripts/route.tcl
 
 # Timing ECO on the routed database: threshold voltages, then buffers and sizes for setup, slew,
-# hold, port buffers and clock leaves, whose nets are routed again on the router's threads
+# hold, port buffers and clock leaves, placed among the routed cells
 $(eval $(call flow_stamp,eco,$(FLOW_BUILD)/7_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/7_route.odb))
-eco: $(FLOW_BUILD)/8_eco.odb
-$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/inputs/eco.sha256
+$(FLOW_BUILD)/8_eco_placed.odb: $(FLOW_BUILD)/inputs/eco.sha256
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_extract.log flow/scripts/extract.tcl
 	$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco.log \
 		flow/scripts/eco.tcl
+
+# Detailed route of the ECO's nets, on the router's threads
+$(eval $(call flow_stamp,eco_route,$(FLOW_BUILD)/8_eco_placed.odb flow/scripts/eco_route.tcl $(FLOW_COMMON),$(FLOW_BUILD)/8_eco_placed.odb))
+eco: $(FLOW_BUILD)/8_eco.odb
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/inputs/eco_route.sha256
+	$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco_route.log \
+		flow/scripts/eco_route.tcl
 
 # Fill, database, DEF, netlist, GDS and picture
 $(eval $(call flow_stamp,finish,$(FLOW_BUILD)/8_eco.odb flow/scripts/finish.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco.odb))

@@ -153,3 +153,92 @@ kind on large loads: an OAI21x1 with 15 fanouts and 14.4 fF (160 ps of
 slew) and an AO21x1 on a 16.2 fF wire (108 ps of delay). A swap of
 threshold voltage cannot size them, and a larger cell needs new wires, so
 they wait for the stage with buffers and sizing (above).
+
+Cells and wires on the routed layout of e383884
+-----------------------------------------------
+
+The stage now keeps its threshold-voltage swaps and then adds the cells
+that they cannot replace. A trial run on a copy of the route stage's
+database, with the committed script on twelve threads as ``make`` runs it,
+gave these lines after the swaps::
+
+    ECO: 2971 registers on port paths
+    clknet_skew_028061: 8 registers of clknet_leaf_121_clk_regs
+    useful skew round 1, 7 leaves slow: setup WNS -21.2 ps TNS -138.3 ps, hold WNS 2.4 ps TNS 0.0 ps
+    ECO: 8 skew buffers
+    ECO: 2894 port registers on clk, mean clock arrival 267.1 ps at SS
+    clknet_2_2__leaf_u_regs.g_counter[1].count_clk: 10 port registers behind two buffers
+    ECO: port registers on clk now from 237.0 to 312.1 ps
+    ECO: 12 leaves delayed
+    after setup repair slow: setup WNS 2.9 ps TNS 0.0 ps, hold WNS -20.1 ps TNS -20.1 ps
+    scan_in[6]: port buffer at (125.4, 1.1)
+    [INFO RSZ-0032] Inserted 117 hold buffers.
+    placed slow: setup WNS 2.9 ps TNS 0.0 ps, hold WNS 18.2 ps TNS 0.0 ps
+    placed fast: setup WNS 217.7 ps TNS 0.0 ps, hold WNS 5.0 ps TNS 0.0 ps
+    ECO: 182 cells added, resized or moved, 434 nets to route again
+
+Useful skew. The key registers of the bucket table missed setup by up to
+24 ps, yet their own paths out kept over 250 ps and their inputs over
+120 ps of hold slack. On the worst path the key register's clock
+arrives at 241 ps (early, with the derate) against 285 ps for the match
+register that launches into it, so the path loses 44 ps to the tree
+before the 30 ps of uncertainty. Eight leaves put the
+failing registers of that kind behind a BUFx4f of their own, which moved
+setup from -23.6 to -21.2 ps and the total from -316 to -138 ps. Port
+registers are left out of this, since sign-off holds them to their mean.
+
+Port registers. The constraint audit of 7a7bf3c (``signoff.rst``) failed
+port skew on the event counters of ``u_regs``, whose clock gates give
+them small trees that end 64 ps ahead of the mean. Twelve of their leaves
+now go through two buffers, which brings every core port register within
+30 ps below and 45 ps above the mean in the stage's own timing.
+
+Setup and hold. ``repair_timing`` then sized 33 cells up and swapped 64
+more to another threshold voltage for +2.9 ps, with every register held
+at its size. A first trial that let it resize registers reached +5.0 ps,
+but the detailed router stopped in its third pass on a scan-enable pin
+without access::
+
+    [ERROR DRT-1231] Pin u_bucket_table.g_key\[8\].key_q\[12\]$_DFF_P_/SE does not have access point
+
+A resized flop takes its clock leaf and its scan-enable net, with
+hundreds of pins, back to the router. That trial also counted a swap of
+threshold voltage as a new drawing and routed 556 nets again. With
+registers held and swaps kept in place, 434 nets remain, most of them
+short, besides the nine clock leaves that gained a buffer and two nets
+of 47 and 64 pins.
+
+Detailed route of the ECO's nets. Both trials above stopped in the
+router's third pass on the same pin, which belongs to a net that the ECO
+never touched (``net24336``, a scan-enable branch of 60 pins, kept its
+wires and had no guides)::
+
+    [ERROR DRT-1231] Pin u_bucket_table.g_key\[8\].key_q\[12\]$_DFF_P_/SE does not have access point
+
+No new cell lies within 2 um of that flop, so the router must have met the
+net's old wires beside new ones and tried to rip them up. The stage is
+therefore split: ``eco.tcl`` ends with the placed database
+(``8_eco_placed.odb``), and ``eco_route.tcl`` takes out that net's wires,
+has global route give it guides by a new connection of its pin, and
+routes it with the 434 changed nets. The run from the saved database
+passed the third pass where the others had stopped:
+
+====== ========== ============
+Pass   Markers    Time (min)
+====== ========== ============
+0      1,645      23.0
+1      82         22.2
+2      66         2.9
+3      44         1.0
+4      44         0.9
+5      running    about 25
+====== ========== ============
+
+The first two passes visit the whole die and take most of the time, as in
+the probe above. At the time of this record the fifth pass, again over
+the whole die, had not ended, so the stage has not yet written
+``8_eco.odb``, and no extraction, fill or sign-off run has seen its
+layout. The setup and hold figures above come from the ECO's own timer,
+with the route stage's extracted wires on the old nets and wire-load
+estimates on the new ones. The committed layout figures stay those of
+7a7bf3c.

@@ -419,3 +419,13 @@ counts the detailed router's markers.
      - 0
      - 11,831
      - ``route_new_netlist.rst``, ``eco.rst``, ``signoff.rst``
+   * - ECO with cells, on the routed database of e383884 (trial)
+     - 22e12c3, flow fefd871 and the split stage after it
+     - ECO placement; detailed route of its nets not finished
+     - +2.9
+     - 0
+     - +5.0 at FF
+     - 
+     - 44 after pass 4
+     - 
+     - ``eco.rst``

@@ -71,6 +71,27 @@ the 60-minute limit here, so sdc, constrained, exceptions and the clock
 checks that wait on it were not judged. They stand in the pending list,
 and the rtl and record rows are gone.
 
+Constraint audit of 7a7bf3c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The audit was run again on the same layout, alone, with
+``signoff run --only sdc,constrained,exceptions,clocks`` and
+``patience = 3`` in the configuration (23:48 to 01:55). It traces each of
+the 1,352 ports on its own, on one thread: 59 minutes in ``func`` and 68
+in ``shift``, one after the other, so the first run's 60-minute limit
+could not be met under the load of the other checks. sdc, constrained and
+exceptions pass (they failed only on their own pending rows, now gone),
+and the clock check judged the layout for the first time::
+
+    fail port_skew/func/SS/clk: 0.063536 ns (at most 0.05), u_regs.counter[53]$_SDFFE_PP0N_/CLK at 0.1847, mean 0.2483; 96 of 2899 port registers over
+    fail port_skew/func/TT/clk: 0.050839 ns (at most 0.05), u_regs.counter[53]$_SDFFE_PP0N_/CLK at 0.1416, mean 0.1925; 17 of 2899 port registers over
+    figures: timed_endpoints=41670 exceptions=5 excepted_endpoints=368 max_delays_ns=1
+
+Clock slew at TT passes (52.6 ps, against 60 ps). The early port
+registers are the event counters of ``u_regs``, each behind its own
+clock gate, whose small trees reach the registers 64 ps before the mean
+of the core's port registers at SS. Port skew at FF passes (44.9 ps).
+
 An earlier ``make signoff`` of e383884, with the ECO stage as committed
 before 7a7bf3c, was stopped after its layout checks had failed. That
 stage wrote its database after ``extract_parasitics``, and the routing

@@ -500,7 +500,7 @@ foreach name [dict keys $rewired] {
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_congestion.rpt
 
-# Detailed route of the changed nets
+# Guides of the changed nets only
 # The database keeps the route stage's guides for every net, and the router routes again every net
 # that has guides. Only the changed nets keep theirs, so the rest keep their wires as they are.
 foreach net [$block getNets] {
@@ -508,16 +508,4 @@ foreach net [$block getNets] {
     $net clearGuides
   }
 }
-write_db $build/8_eco_placed.odb
-detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 20 -verbose 1
-if {![design_is_routed]} {
-  error "nets left unrouted"
-}
-
-# Result
-# Extraction here would drop the router's patches from the database written below, so the
-# extracted result is read by the next session.
-if {[check_antennas -report_file $reports/8_eco_antennas.rpt] > 0} {
-  error "antenna violations after the ECO's routing"
-}
-write_stage 8_eco
+write_stage 8_eco_placed

@@ -24,8 +24,20 @@ sign-off's 60-minute limit on the routed netlist and were not judged, and
 rtl and record failed only on pending rows of the old layout that no
 longer have a miss under them (both rows are now gone). Setup at SS misses by 23.6 ps at 46 endpoints, 10 pins exceed the slew
 limit at SS by up to 2 ps (23 at FF by up to 15 ps), and one scan input
-reaches its chain without a port buffer. DRC, LVS, routing, the RTL
-comparison, hold, IR drop and the function checks pass.
+reaches its chain without a port buffer. A second run of the constraint
+audits alone on the same layout, with more time allowed, passed sdc,
+constrained and exceptions and failed the port skew of the core clock
+(63.5 ps at SS against 50 ps). DRC, LVS, routing, the RTL comparison,
+hold, IR drop and the function checks pass.
+
+The ECO stage has since grown into one that adds cells (flow fefd871 and
+the split into `eco.tcl` and `eco_route.tcl` after it): useful skew, two
+buffers ahead of the early counter registers, sizing, a port buffer and
+hold buffers. On the same routed database its own timer reads +2.9 ps
+setup at SS and +5.0 ps hold at FF after placement. The detailed route of
+its 435 nets had 44 markers after five passes when this was written, so
+no layout of that stage has been extracted, filled or signed off yet
+(`runs/eco.rst`).
 
 The figures below come from the runs named in the last column, on the
 commit given there, and `runs/` keeps a record of each. The picture is the
@@ -65,28 +77,34 @@ specification's 4 mW a bank are estimates.
 - Setup at SS: -23.6 ps at 46 of 20,228 endpoints (-0.316 ns in all) on
   the routed design of 7a7bf3c, after the ECO stage's SLVT swaps took it
   from -52.1 ps (`runs/eco.rst`). The worst path runs from the match
-  stage's hit register into a key register of the bucket table and ends in
-  an OAI21x1 with 15 fanouts and an AO21x1 on a 16 fF wire. Sizing them
-  needs new wires after routing. A probe showed that the router takes only
-  the changed nets when the guides of every other net are cleared
-  (`runs/eco.rst`), and an ECO stage that sizes, buffers and routes that
-  way is the next change. Synthesis is not the lever: the logic alone
-  leaves 158 ps, the ABC period does not change the netlist, and the other
-  ABC script gave slower logic (`runs/estimates.rst`).
+  stage's hit register into a key register of the bucket table, whose
+  clock arrives 44 ps before the match register's. The ECO stage with
+  cells moves those key registers behind skew buffers and sizes the rest,
+  for +2.9 ps in its own timer; its layout has not been routed to the end
+  or signed off. Synthesis is not the lever: the logic alone leaves
+  158 ps, the ABC period does not change the netlist, and the other ABC
+  script gave slower logic (`runs/estimates.rst`).
 - Slew: 10 pins over 0.32 ns at SS (worst 0.322 ns), 3 at TT and 23 at FF
-  (worst 0.335 ns). The same ECO stage with buffers is
-  the fix.
+  (worst 0.335 ns), all on one net driven by a BUFx10 (`net22520`). In
+  the ECO stage with cells, `repair_design` found three nets over 90% of
+  the limit and inserted one buffer, and `net22520` is among the nets it
+  routes again; not yet seen by sign-off.
 - `scan_in[6]` reaches the first flop of its chain with no port buffer.
   Stitching joins each scan input to its chain directly, and the hold
-  repair after the clock tree put a buffer on the other seven. The
-  stitching script must add the port buffers itself.
-- Clock slew and the constraint audits. The old layout broke the 60 ps
-  clock slew limit at TT at 22 registers. On 7a7bf3c the ECO stage reads
-  at most 57.2 ps at SS at the registers, but sign-off's clock checks wait
-  on its constraint audit, which ran past its 60-minute limit on the routed
-  netlist (it took about 30 minutes on 36e4213), so clocks, sdc,
-  constrained and exceptions were not judged and stand in the pending
-  list.
+  repair after the clock tree put a buffer on the other seven. The ECO
+  stage with cells adds a port buffer to every input that still meets a
+  cell other than a buffer (only `scan_in[6]`); the stitching script
+  should add them itself at the next rebuild from placement.
+- Port skew of the core clock: 63.5 ps at SS and 50.8 ps at TT against
+  50 ps on 7a7bf3c, at the event counters of `u_regs`, which sit behind
+  their own clock gates. The ECO stage with cells puts two buffers ahead
+  of twelve of their leaves, which brings the core's port registers to
+  30 ps below and 45 ps above their mean in its own timer. The
+  constraint audit takes about an hour in each mode on the routed
+  netlist, and the configuration now gives sign-off `patience = 3`.
+- The ECO's detailed route stopped twice on a scan-enable pin of a net it
+  had not touched (DRT-1231). `eco_route.tcl` names that pin and routes
+  its net again. Whether the route ends clean is not yet known.
 - The read data of the four southern banks run east along the south edge
   to the egress read registers in the south-east corner. Five rounds of
   global rerouting clear the overflow there at some cost in setup on the
@@ -147,7 +165,8 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | scan chains by location | `flow/scripts/stitch.tcl` | `5_stitch.odb` |
 | clock tree and repair at SS and FF | `flow/scripts/cts.tcl` | `6_cts.odb` |
 | global route, repair, detailed route | `flow/scripts/route.tcl` | `7_route.odb` |
-| extraction, then the timing ECO on extracted wires | `flow/scripts/extract.tcl`, `flow/scripts/eco.tcl` | `8_eco.odb` |
+| extraction, then the timing ECO on extracted wires: threshold voltages, skew, sizing, port and hold buffers | `flow/scripts/extract.tcl`, `flow/scripts/eco.tcl` | `8_eco_placed.odb` |
+| detailed route of the ECO's nets | `flow/scripts/eco_route.tcl` | `8_eco.odb` |
 | fill, GDS, netlist, picture | `flow/scripts/finish.tcl` | `final.odb`, `final.gds` |
 | hand-off views | `flow/scripts/views.tcl` | `views/` |
 
