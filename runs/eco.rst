@@ -231,12 +231,14 @@ Pass   Markers    Time (min)
 2      66         2.9
 3      44         1.0
 4      44         0.9
-5      running    about 25
+5      21         23.4
+6      21         0.6
+7      running    (stubborn tiles)
 ====== ========== ============
 
-The first two passes visit the whole die and take most of the time, as in
-the probe above. At the time of this record the fifth pass, again over
-the whole die, had not ended, so the stage has not yet written
+Passes 0, 1, 5 and 7 visit the whole die and take most of the time, as in
+the probe above. At the time of this record the eighth pass had not
+ended, so the stage has not yet written
 ``8_eco.odb``, and no extraction, fill or sign-off run has seen its
 layout. The setup and hold figures above come from the ECO's own timer,
 with the route stage's extracted wires on the old nets and wire-load

@@ -426,6 +426,6 @@ counts the detailed router's markers.
      - 0
      - +5.0 at FF
      - 
-     - 44 after pass 4
+     - 21 after pass 6
      - 
      - ``eco.rst``
