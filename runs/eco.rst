@@ -233,12 +233,15 @@ Pass   Markers    Time (min)
 4      44         0.9
 5      21         23.4
 6      21         0.6
-7      running    (stubborn tiles)
+7      21         about 20
+10     21         0.8
+11     running
 ====== ========== ============
 
-Passes 0, 1, 5 and 7 visit the whole die and take most of the time, as in
-the probe above. At the time of this record the eighth pass had not
-ended, so the stage has not yet written
+Passes 0, 1, 5, 7 and 11 (stubborn tiles) visit the whole die and take
+most of the time, as in the probe above. The last 21 markers have not
+moved since pass 5, and the run, bounded at 20 passes, was still going
+when this record was written, so the stage has not yet written
 ``8_eco.odb``, and no extraction, fill or sign-off run has seen its
 layout. The setup and hold figures above come from the ECO's own timer,
 with the route stage's extracted wires on the old nets and wire-load

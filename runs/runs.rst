@@ -426,6 +426,6 @@ counts the detailed router's markers.
      - 0
      - +5.0 at FF
      - 
-     - 21 after pass 6
+     - 21 from pass 5 to pass 10
      - 
      - ``eco.rst``

@@ -35,7 +35,7 @@ the split into `eco.tcl` and `eco_route.tcl` after it): useful skew, two
 buffers ahead of the early counter registers, sizing, a port buffer and
 hold buffers. On the same routed database its own timer reads +2.9 ps
 setup at SS and +5.0 ps hold at FF after placement. The detailed route of
-its 435 nets had 21 markers after seven passes when this was written, so
+its 435 nets was stuck at 21 markers from its sixth pass on when this was written, so
 no layout of that stage has been extracted, filled or signed off yet
 (`runs/eco.rst`).
 
