@@ -32,7 +32,7 @@ $(FLOW_BUILD)/8_eco_placed.odb: $(FLOW_BUILD)/inputs/eco.sha256
 		flow/scripts/eco.tcl
 
 # Detailed route of the ECO's nets, on the router's threads
-$(eval $(call flow_stamp,eco_route,$(FLOW_BUILD)/8_eco_placed.odb flow/scripts/eco_route.tcl $(FLOW_COMMON),$(FLOW_BUILD)/8_eco_placed.odb))
+$(eval $(call flow_stamp,eco_route,$(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/8_eco_placed.odb flow/scripts/eco_route.tcl $(FLOW_COMMON),$(FLOW_BUILD)/8_eco_placed.odb))
 eco: $(FLOW_BUILD)/8_eco.odb
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/inputs/eco_route.sha256
 	$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco_route.log \

@@ -11,44 +11,120 @@ foreach {layer adjustment} {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
 }
 
 # Nets that the changed nets hold
-# The changed nets come with guides from the ECO stage. Two runs that routed only those stopped in
-# the third pass on a scan enable pin that no changed net reaches (DRT-1231), when the router went
-# to rip up that net's old wires beside new ones. Its wires are taken out here, and a new
-# connection of one pin has global route give it guides.
-set routed {}
+# Every net that keeps its wires is held as it is. Two runs that routed only the changed nets
+# stopped in the third pass on a scan enable pin that no changed net reaches (DRT-1231), where the
+# router went to rip up that net's old wires beside new ones. A third, with that net routed again,
+# kept 21 shorts (20 on M2) from its sixth pass to its twelfth: held wires lay over the pins of new
+# and resized cells. So every net with wiring on M1, V1, M2 or V2 over a cell that the ECO added,
+# moved or resized loses its wires here as well, with that scan enable net.
+proc drawing {master location} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} base
+  return [list $base $location]
+}
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $::env(DESIGN_BUILD)/7_route.odb
+set before {}
+foreach inst [[[$routed_db getChip] getBlock] getInsts] {
+  dict set before [$inst getName] [drawing [$inst getMaster] [$inst getLocation]]
+}
+odb::dbDatabase_destroy $routed_db
+set bin 2000
+set cells {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [drawing [$inst getMaster] [$inst getLocation]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  incr changed
+  for {set gx [expr {[$box xMin] / $bin}]} {$gx <= [$box xMax] / $bin} {incr gx} {
+    for {set gy [expr {[$box yMin] / $bin}]} {$gy <= [$box yMax] / $bin} {incr gy} {
+      dict lappend cells $gx,$gy $rect
+    }
+  }
+}
+proc over_changed_cell {net} {
+  global cells bin
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set layer [$shape cget -layer]
+      if {$layer eq "NULL" || [$layer getName] ni {M1 V1 M2 V2}} {
+        continue
+      }
+      set box [$shape cget -shape]
+      set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+      for {set gx [expr {$x0 / $bin}]} {$gx <= $x1 / $bin} {incr gx} {
+        for {set gy [expr {$y0 / $bin}]} {$gy <= $y1 / $bin} {incr gy} {
+          if {![dict exists $cells $gx,$gy]} {
+            continue
+          }
+          foreach rect [dict get $cells $gx,$gy] {
+            lassign $rect a0 b0 a1 b1
+            if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+set again {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getGuides]]} {
-    dict set routed [$net getName] 1
+  if {![$net isSpecial] && [over_changed_cell $net]} {
+    lappend again $net
   }
 }
-global_route -start_incremental
-foreach name {{u_bucket_table.g_key\[8\].key_q\[12\]$_DFF_P_}} {
-  set iterm [[$block findInst $name] findITerm SE]
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  $iterm disconnect
-  $iterm connect $net
-  dict set routed [$net getName] 1
-  puts "[$net getName]: [llength [$net getITerms]] pins routed again"
+set stopped [[[$block findInst {u_bucket_table.g_key\[8\].key_q\[12\]$_DFF_P_}] findITerm SE] getNet]
+if {$stopped ni $again && [$stopped getWire] ne "NULL"} {
+  lappend again $stopped
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_route_congestion.rpt
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $routed [$net getName]]} {
-    $net clearGuides
-  }
+foreach net $again {
+  odb::dbWire_destroy [$net getWire]
 }
-puts "ECO: [dict size $routed] nets to route"
+puts "ECO: $changed cells added, moved or resized; [llength $again] other nets with wiring over them\
+  or stopped on are routed again"
 
-detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 20 -verbose 1
-if {![design_is_routed]} {
+# Guides for the nets without wires
+# Incremental global route in a session that read a database gives no guides: the ECO's new nets
+# had none, and a route without them left 126 nets unrouted. A whole global route gives every net
+# guides, and only the nets without wires keep theirs, so the router holds the rest as they are.
+pin_access
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/8_eco_route_congestion.rpt
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open_nets
+  }
+}
+puts "ECO: $open_nets nets to route"
+
+detailed_route -output_drc $reports/8_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
+if {![design_is_routed -verbose]} {
+  write_stage 8_eco_unrouted
   error "nets left unrouted"
 }
 
 # Extraction here would drop the router's patches from the database written below, so the
 # extracted result is read by the next session.
 if {[check_antennas -report_file $reports/8_eco_antennas.rpt] > 0} {
+  write_stage 8_eco_antennas
   error "antenna violations after the ECO's routing"
 }
 write_stage 8_eco
