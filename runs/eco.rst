@@ -241,9 +241,79 @@ Pass   Markers    Time (min)
 Passes 0, 1, 5, 7 and 11 (stubborn tiles) visit the whole die and take
 most of the time, as in the probe above. The last 21 markers have not
 moved since pass 5, and the run, bounded at 20 passes, was still going
-when this record was written, so the stage has not yet written
-``8_eco.odb``, and no extraction, fill or sign-off run has seen its
-layout. The setup and hold figures above come from the ECO's own timer,
+when this record was written. It stopped in pass 11, still at 21
+markers, and wrote no ``8_eco.odb``. The setup and hold figures above come from the ECO's own timer,
 with the route stage's extracted wires on the old nets and wire-load
 estimates on the new ones. The committed layout figures stay those of
 7a7bf3c.
+
+Guides for the ECO's nets
+-------------------------
+
+The next run of ``eco_route.tcl`` also took out the wires of every net
+with wiring on M1, V1, M2 or V2 over one of the 182 new, moved or resized
+cells (393 nets), and wrote a DRC report after each pass. It reached no
+markers in its nineteenth pass, and then stopped::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Error: eco_route.tcl, 126 nets left unrouted
+
+A probe of the placed database showed the cause. ``global_route
+-start_incremental`` and ``-end_incremental`` in a session that reads a
+database write no guides at all: a net whose wires were taken out and
+whose pin was connected again had none afterwards, and the database held
+guides only on the 434 changed nets, those of the route stage, drawn
+for the old cells. The ECO's 149 new nets had none, and the router left
+126 nets open. The incremental calls in ``eco.tcl`` give no guides
+either.
+
+``eco_route.tcl`` now runs a whole global route (five congestion rounds,
+the route stage's layer adjustments) after taking out those wires, and
+keeps the guides only on the 975 nets that have no wires. Every other net
+is held as it is. From ``8_eco_placed.odb`` on twelve threads:
+
+====== ========== ============
+Pass   Markers    Time (min)
+====== ========== ============
+0      7,079      23.0
+1      412        22.5
+2      196        4.3
+3      20         2.2
+4      9          0.3
+5      9          0.2
+6      0          2.6
+====== ========== ============
+
+The whole stage took 59 minutes, with no antenna violations, and wrote
+``8_eco.odb`` for extraction, fill and sign-off.
+
+The whole sign-off run on this layout (``make signoff`` on d2b8132) passed
+DRC, LVS, routing, the RTL comparison and the constraint audits, and now
+passes port skew. It is open on three checks::
+
+    fail setup/func/SS: -0.024458 ns, u_flush.full_q[8]$_SDFF_PN0_/QN to u_flush.full_q[5]$_SDFF_PN0_/D; 163 of 20228 endpoints miss, by 1.15 ns in all
+    fail hold/func/FF: -0.013164 ns, u_bucket_table.g_key[0].write_key_q[9]$_DFF_P_/QN to u_crossbar.wr_data[320]$_DFF_P_/SI; 2 of 20228 endpoints miss
+    fail slew/func/SS: 15 pins over; worst _073123_/A1 0.3377 ns (at most 0.32)
+    fail slew/func/TT: 67.95 ps (at most 60), u_crossbar.wr_data[321]$_DFF_P_/CLK; 19 of 9757 pins over
+
+=================== ============================= ==========================
+Figure              7a7bf3c (swaps only)          d2b8132 (cells)
+=================== ============================= ==========================
+setup WNS at SS     -23.6 ps, 46 endpoints        -24.5 ps, 163 endpoints
+setup TNS at SS     -0.316 ns                     -1.15 ns
+hold WNS at FF      met                           -13.2 ps, 2 endpoints
+data slew at SS     10 pins, worst 0.322 ns       15 pins, worst 0.338 ns
+clock slew at TT    52.6 ps                       67.95 ps, 19 pins
+port skew of clk    63.5 ps at SS                 passes
+=================== ============================= ==========================
+
+The hold miss and the clock slew sit on one leaf. The capture clock of
+``u_crossbar.wr_data[320]`` leaves ``clkbuf_leaf_121_clk_regs`` at
+182 ps at FF and arrives at 205 ps with a slew of 69 ps, so the rerouted
+wire of that leaf, which gave eight registers to a skew buffer, is long.
+The setup misses now lie on the flush controller's ``full_q`` paths,
+which read near zero before the ECO, and so the ECO's own timer, with
+wire-load estimates on its new nets, read 27 ps better than sign-off on
+the routed result. These have not been read further in this run; the
+next round should route the changed clock leaves on their own rule and
+time the ECO on the router's wires before it is accepted.

@@ -429,3 +429,13 @@ counts the detailed router's markers.
      - 21 from pass 5 to pass 10
      - 
      - ``eco.rst``
+   * - ECO with cells and a whole global route for its nets, whole sign-off run
+     - 22e12c3, flow d2b8132
+     - GDS, sign-off OPEN (slack, electrical, clocks)
+     - -24.5 (sign-off, 163 endpoints)
+     - -1.15
+     - -13.2 at FF (2 endpoints)
+     - 
+     - 0 after pass 6
+     - 9,491
+     - ``eco.rst``, ``signoff.rst``

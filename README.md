@@ -15,33 +15,22 @@ four upright pairs of banks from west to east, alternately on the south and
 north edges of the core. Synthesis keeps the RTL's register names
 (9b150a1), placement holds the flush controller's registers beside the
 assign stage (c745fa4), and global routing reroutes five rounds, which
-leaves no overflow (e383884). Flow commit 7a7bf3c took that netlist to a
-routed database, an ECO stage of threshold-voltage swaps and GDS with
-`make signoff`. Its whole sign-off run ended in SIGNOFF FAIL with 21
-checks passed: slack, electrical and clocks are open on their pending
-rows, the constraint audits (sdc, constrained, exceptions) ran past
-sign-off's 60-minute limit on the routed netlist and were not judged, and
-rtl and record failed only on pending rows of the old layout that no
-longer have a miss under them (both rows are now gone). Setup at SS misses by 23.6 ps at 46 endpoints, 10 pins exceed the slew
-limit at SS by up to 2 ps (23 at FF by up to 15 ps), and one scan input
-reaches its chain without a port buffer. A second run of the constraint
-audits alone on the same layout, with more time allowed, passed sdc,
-constrained and exceptions and failed the port skew of the core clock
-(63.5 ps at SS against 50 ps). DRC, LVS, routing, the RTL comparison,
-hold, IR drop and the function checks pass.
-
-The ECO stage has since grown into one that adds cells (flow fefd871 and
-the split into `eco.tcl` and `eco_route.tcl` after it): useful skew, two
-buffers ahead of the early counter registers, sizing, a port buffer and
-hold buffers. On the same routed database its own timer reads +2.9 ps
-setup at SS and +5.0 ps hold at FF after placement. The detailed route of
-its 435 nets was stuck at 21 markers from its sixth pass on when this was written, so
-no layout of that stage has been extracted, filled or signed off yet
-(`runs/eco.rst`).
+leaves no overflow (e383884). Flow commit d2b8132 took that netlist through
+an ECO stage that adds cells (useful skew, buffers ahead of early
+counter registers, sizing, a port buffer and hold buffers) and a detailed
+route of its nets, to GDS with `make signoff`. That whole sign-off run
+reached a verdict on every check in both modes and ended in SIGNOFF OPEN
+with 25 checks passed: slack, electrical and clocks are open on their
+pending rows. Setup at SS misses by 24.5 ps at 163 endpoints, hold at FF
+by 13.2 ps at 2 endpoints, 15 pins exceed the slew limit at SS by up to
+18 ps, and 19 clock pins exceed the clock slew limit at TT (68 ps against
+60 ps). DRC, LVS, routing, the RTL comparison, the constraint audits,
+port skew, IR drop and the function checks pass, as do the project's own
+checks (targets, scan shift, four-state simulation, IR map).
 
 The figures below come from the runs named in the last column, on the
 commit given there, and `runs/` keeps a record of each. The picture is the
-routed layout of 7a7bf3c (M2 to M7, with the supply straps on M5 to M7).
+routed layout of d2b8132 (M2 to M7, with the supply straps on M5 to M7).
 Figures that rest on the bank macros' typical-only timing view or on the
 specification's 4 mW a bank are estimates.
 
@@ -57,16 +46,16 @@ specification's 4 mW a bank are estimates.
 | cells | about 50,000 (limit 100,000) | 57,491 at synthesis (9b150a1); 65,085 in the routed design without fill and taps | synthesis report; `scripts/check_targets.tcl` on 7a7bf3c |
 | outline | 1.5:1 at 52% starting utilisation | 170.10 x 113.40 um core, 52.1% | `scripts/check_floorplan.tcl` in CI (c745fa4) |
 | pins | ingress west, egress east, AHB, clocks and scan south, M4 to M6 | all 1,356 as specified | same, and `scripts/check_targets.tcl` on the routed design |
-| SLVT share | at most 35% of cells | 22.9% in the routed design, after the ECO stage | `scripts/check_targets.tcl` on 7a7bf3c |
-| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | -23.6 ps at 46 of 20,228 endpoints after the ECO stage (-52.1 ps before it); **not met** | whole sign-off run on 7a7bf3c, `runs/signoff.rst` |
+| SLVT share | at most 35% of cells | 23.0% in the routed design | `scripts/check_targets.tcl` on d2b8132 |
+| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | -24.5 ps at 163 of 20,228 endpoints (-1.15 ns in all); **not met** | whole sign-off run on d2b8132, `runs/eco.rst` |
 | fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +760.8 ps | whole sign-off run on 7a7bf3c, `timing/func/SS/setup.rpt` |
-| hold, FF | 10 ps uncertainty | met in both modes (+0.2 ps in the flow's own report after the ECO stage) | whole sign-off run on 7a7bf3c |
-| core insertion delay | at most 350 ps at SS, every sink | 307.6 ps on extracted wires, banks 276.0 ps | `scripts/check_targets.tcl` on 7a7bf3c |
-| static IR drop | 2.4% at workload power (3% at 1.25 times) | 2.40% VDD and 2.34% VSS at 1.25 times the workload (estimate: banks at 4 mW) | sign-off `ir` and `scripts/ir_map.py` on 7a7bf3c |
-| slew, capacitance, fanout | the kit's limits | slew over 0.32 ns at 10 pins at SS (worst 0.322 ns), 3 at TT, 23 at FF (worst 0.335 ns); capacitance met; **not met** | whole sign-off run on 7a7bf3c |
+| hold, FF | 10 ps uncertainty | -13.2 ps at FF and -7.2 ps at TT at 2 endpoints in both modes; **not met** | whole sign-off run on d2b8132 |
+| core insertion delay | at most 350 ps at SS, every sink | 315.8 ps on extracted wires, banks 276.0 ps | `scripts/check_targets.tcl` on d2b8132 |
+| static IR drop | 2.4% at workload power (3% at 1.25 times) | 2.40% at 1.25 times the workload (estimate: banks at 4 mW) | sign-off `ir` and `scripts/ir_map.py` on d2b8132 |
+| slew, capacitance, fanout | the kit's limits | slew over 0.32 ns at 15 pins at SS (worst 0.338 ns), 8 at TT and 8 at FF; clock slew 68 ps at 19 pins at TT against 60 ps; capacitance met; **not met** | whole sign-off run on d2b8132 |
 | power under the workload | (feeds the drop) | 114.1 mW, estimate with the banks at 4 mW | sign-off `power` on 7a7bf3c |
 | signal layers | M1 to M7; M8 and M9 supply only | no signal above M7 | `scripts/check_targets.tcl` and sign-off `routing` on 7a7bf3c |
-| routing, DRC, LVS | no overflow, no DRC, clean LVS | no global-route overflow; router clean after 10 passes; sign-off's routing, DRC and LVS pass | `runs/route_new_netlist.rst`, whole sign-off run on 7a7bf3c |
+| routing, DRC, LVS | no overflow, no DRC, clean LVS | no markers after the ECO route's pass 6; sign-off's routing, DRC and LVS pass | `runs/eco.rst`, whole sign-off run on d2b8132 |
 | equivalence | final netlist equal to the RTL | final netlist equal to the synthesised one and to the RTL (2 of 31,419 compare points on 20,000 random cycles) | whole sign-off run on 7a7bf3c (`equiv`, `rtl`) |
 | gate-level simulation | the bench on both netlists | passes on the synthesised and final netlists; scan shift through all eight chains passes on the final netlist | sign-off `gatesim`, `scripts/scan_shift_sim` on 7a7bf3c |
 | port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` on the stitched placement, in CI (c745fa4) |
@@ -74,37 +63,27 @@ specification's 4 mW a bank are estimates.
 
 ## What is open
 
-- Setup at SS: -23.6 ps at 46 of 20,228 endpoints (-0.316 ns in all) on
-  the routed design of 7a7bf3c, after the ECO stage's SLVT swaps took it
-  from -52.1 ps (`runs/eco.rst`). The worst path runs from the match
-  stage's hit register into a key register of the bucket table, whose
-  clock arrives 44 ps before the match register's. The ECO stage with
-  cells moves those key registers behind skew buffers and sizes the rest,
-  for +2.9 ps in its own timer; its layout has not been routed to the end
-  or signed off. Synthesis is not the lever: the logic alone leaves
-  158 ps, the ABC period does not change the netlist, and the other ABC
-  script gave slower logic (`runs/estimates.rst`).
-- Slew: 10 pins over 0.32 ns at SS (worst 0.322 ns), 3 at TT and 23 at FF
-  (worst 0.335 ns), all on one net driven by a BUFx10 (`net22520`). In
-  the ECO stage with cells, `repair_design` found three nets over 90% of
-  the limit and inserted one buffer, and `net22520` is among the nets it
-  routes again; not yet seen by sign-off.
-- `scan_in[6]` reaches the first flop of its chain with no port buffer.
-  Stitching joins each scan input to its chain directly, and the hold
-  repair after the clock tree put a buffer on the other seven. The ECO
-  stage with cells adds a port buffer to every input that still meets a
-  cell other than a buffer (only `scan_in[6]`); the stitching script
-  should add them itself at the next rebuild from placement.
-- Port skew of the core clock: 63.5 ps at SS and 50.8 ps at TT against
-  50 ps on 7a7bf3c, at the event counters of `u_regs`, which sit behind
-  their own clock gates. The ECO stage with cells puts two buffers ahead
-  of twelve of their leaves, which brings the core's port registers to
-  30 ps below and 45 ps above their mean in its own timer. The
-  constraint audit takes about an hour in each mode on the routed
-  netlist, and the configuration now gives sign-off `patience = 3`.
-- The ECO's detailed route stopped twice on a scan-enable pin of a net it
-  had not touched (DRT-1231). `eco_route.tcl` names that pin and routes
-  its net again. Whether the route ends clean is not yet known.
+- Setup at SS: -24.5 ps at 163 of 20,228 endpoints (-1.15 ns in all) on
+  the routed design of d2b8132, worst on the flush controller's
+  `full_q` registers. The ECO stage's own timer read +2.9 ps after its
+  placement, with wire-load estimates on its new nets, so it is 27 ps
+  optimistic against the routed result. The 7a7bf3c layout (swaps only)
+  read -23.6 ps at 46 endpoints. Synthesis is not the lever: the logic
+  alone leaves 158 ps (`runs/estimates.rst`).
+- Hold at FF: -13.2 ps at 2 endpoints, and clock slew at TT: 68 ps at 19
+  pins, both on the clock leaf `clkbuf_leaf_121_clk_regs`, whose wire the
+  ECO routed again after giving eight of its registers to a skew buffer.
+  The changed clock leaves should keep the tree's layers and rule in the
+  ECO route.
+- Slew: 15 pins over 0.32 ns at SS (worst 0.338 ns), 8 at TT and 8 at FF.
+  Not yet read on this layout.
+- `scan_in[6]` now has a port buffer from the ECO stage; the stitching
+  script should add port buffers itself at the next rebuild from
+  placement.
+- Incremental global route in a session that reads a database writes no
+  guides. `eco_route.tcl` therefore runs a whole global route and keeps
+  guides only on nets without wires (`runs/eco.rst`); the incremental
+  calls left in `eco.tcl` have no effect.
 - The read data of the four southern banks run east along the south edge
   to the egress read registers in the south-east corner. Five rounds of
   global rerouting clear the overflow there at some cost in setup on the
