@@ -1,7 +1,7 @@
 # Back half of the physical flow of savannah_ser, from the placed design to the hand-off views
 backend_saved_goal := $(.DEFAULT_GOAL)
 
-.PHONY: stitch cts route eco finish views check-floorplan check-targets scan-shift x-check ir-map check-cases
+.PHONY: stitch cts route eco eco2 finish views check-floorplan check-targets scan-shift x-check ir-map check-cases
 
 # Scan chains by location
 $(eval $(call flow_stamp,stitch,$(FLOW_BUILD)/5_place.odb flow/scripts/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/5_place.odb))
@@ -38,8 +38,22 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/inputs/eco_route.sha256
 	$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco_route.log \
 		flow/scripts/eco_route.tcl
 
+# Second ECO round on the first round's routed result, with its wires extracted: what the first
+# round's estimates met and its routed wires missed
+$(eval $(call flow_stamp,eco2,$(FLOW_BUILD)/8_eco.odb flow/scripts/extract.tcl flow/scripts/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco.odb))
+$(FLOW_BUILD)/8_eco2_placed.odb: $(FLOW_BUILD)/inputs/eco2.sha256
+	ECO_ROUND=2 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_extract2.log flow/scripts/extract.tcl
+	ECO_ROUND=2 $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco2.log \
+		flow/scripts/eco.tcl
+
+$(eval $(call flow_stamp,eco2_route,$(FLOW_BUILD)/8_eco.odb $(FLOW_BUILD)/8_eco2_placed.odb flow/scripts/eco_route.tcl $(FLOW_COMMON),$(FLOW_BUILD)/8_eco2_placed.odb))
+eco2: $(FLOW_BUILD)/8_eco2.odb
+$(FLOW_BUILD)/8_eco2.odb: $(FLOW_BUILD)/inputs/eco2_route.sha256
+	ECO_ROUND=2 $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco2_route.log \
+		flow/scripts/eco_route.tcl
+
 # Fill, database, DEF, netlist, GDS and picture
-$(eval $(call flow_stamp,finish,$(FLOW_BUILD)/8_eco.odb flow/scripts/finish.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco.odb))
+$(eval $(call flow_stamp,finish,$(FLOW_BUILD)/8_eco2.odb flow/scripts/finish.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco2.odb))
 finish: $(FLOW_BUILD)/final.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/inputs/finish.sha256
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/9_finish.log flow/scripts/finish.tcl

@@ -2,9 +2,27 @@
 # Threshold-voltage swaps keep each cell's drawing, so they come first and leave the wires alone.
 # Buffers, sizing and new port and clock buffers then mend what swaps cannot, and only the nets
 # that those touch are routed again.
+#
+# Two rounds. Round 1 (ECO_ROUND unset or 1) works on the routed database 7_route and writes
+# 8_eco_placed. Round 2 (ECO_ROUND=2) works on 8_eco, round 1's routed result, with its own wires
+# extracted, and writes 8_eco2_placed: round 1 times its new nets from estimates, and the wires
+# that its route gives them and the nets that it routes again can miss what the estimates met.
+# Round 2 leaves out useful skew and the port registers' clock buffers, and splits slow clock
+# leaves before its repairs rather than after them, so that setup and hold are repaired against
+# the clock that the leaves will have.
 source [file join [file dirname [info script]] open.tcl]
 
-read_stage 7_route
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round ni {1 2}} {
+  error "ECO_ROUND must be 1 or 2, not $eco_round"
+}
+set eco_source [dict get {1 7_route 2 8_eco} $eco_round]
+set eco_stage [dict get {1 8_eco 2 8_eco2} $eco_round]
+set setup_margin [dict get {1 5 2 10} $eco_round]
+# Names of the clock buffers that split leaves: clkbuf_eco_N in round 1, clkbuf_eco2_N in round 2
+set eco_name [dict get {1 eco 2 eco2} $eco_round]
+puts "ECO round $eco_round: $eco_source to ${eco_stage}_placed"
+read_stage $eco_source
 set block [ord::get_db_block]
 set build $::env(DESIGN_BUILD)
 set reports $build/reports
@@ -35,11 +53,11 @@ proc report_slack {label} {
 foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
   [[ord::get_db_tech] findLayer $cut] setResistance $ohms
 }
-read_spef -corner slow $build/objects/7_route.spef
-read_spef -corner fast $build/objects/7_route.spef
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/8_eco_electrical_start.rpt
+read_spef -corner slow $build/objects/$eco_source.spef
+read_spef -corner fast $build/objects/$eco_source.spef
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/${eco_stage}_electrical_start.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $reports/8_eco_setup_start.rpt
+  -digits 1 > $reports/${eco_stage}_setup_start.rpt
 report_slack "start"
 
 # Failing paths to SLVT
@@ -130,9 +148,9 @@ puts "ECO: $hold_swaps cells swapped to RVT on failing hold paths"
 
 # Slew by threshold voltage
 # The driver of a net over the slew limit goes to SLVT, which drives harder from the same drawing.
-report_check_types -max_slew -violators -digits 1 > $reports/8_eco_slew.rpt
+report_check_types -max_slew -violators -digits 1 > $reports/${eco_stage}_slew.rpt
 set drivers {}
-set slew_file [open $reports/8_eco_slew.rpt]
+set slew_file [open $reports/${eco_stage}_slew.rpt]
 foreach line [split [read $slew_file] "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
   foreach pin [get_pins -quiet $name] {
@@ -264,10 +282,11 @@ puts "ECO: [dict size $port_registers] registers on port paths"
 # over 250 ps, because their leaves lie 40 ps earlier in the tree than the match registers that
 # launch into them. A failing register off the port paths whose paths out keep at least 50 ps and
 # whose input keeps 40 ps of hold slack moves to a buffer of its own on its leaf, one buffer a leaf,
-# in two rounds so that a register freed by the first round can follow in the second.
+# in two rounds so that a register freed by the first round can follow in the second. ECO round 2
+# leaves this out.
 set skew_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
 set skewed 0
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 2 && $eco_round == 1} {incr round} {
   set failing {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
       -slack_max 0.0 -corner slow] {
@@ -303,9 +322,10 @@ puts "ECO: $skewed skew buffers"
 # Port registers held to the mean
 # Sign-off holds every register on a port path within 50 ps of their mean clock arrival. The
 # counters behind their own clock gates arrive up to 64 ps early at SS, so each port register more
-# than 35 ps early moves behind two buffers of its own on its leaf, which add about 35 ps.
+# than 35 ps early moves behind two buffers of its own on its leaf, which add about 35 ps. ECO
+# round 2 leaves this out.
 set arrivals {}
-dict for {name inst} $port_registers {
+dict for {name inst} [expr {$eco_round == 1 ? $port_registers : {}}] {
   set clock_pin [get_pins -quiet $name/CLK]
   if {[llength $clock_pin]} {
     set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
@@ -352,12 +372,77 @@ dict for {clock entries} $arrivals {
 puts "ECO: $delayed leaves delayed"
 report_slack "port registers"
 
+# Clock leaves with distant registers
+# A leaf buffer can be left with a few registers far from the rest of its cluster, and the slew
+# there comes from the wire. Registers of such a leaf that see 10 ps more than its nearest one get
+# a buffer of their own, halfway along the wire. The limit is read at SS against 58 ps, since the
+# wire makes SS and TT nearly equal and sign-off holds TT to 60 ps.
+# Round 1 splits them after its hold repair, round 2 before its setup repair. The body runs at the
+# script's own level, where the database handles lie.
+proc split_clock_leaves {} {
+  uplevel #0 {
+    set clock_slew_limit 58.0
+    set split_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+    set slow_leaves {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      if {[get_property $pin slew_max_rise] > $clock_slew_limit || [get_property $pin slew_max_fall] > $clock_slew_limit} {
+        set leaf [get_nets -of_objects $pin]
+        dict set slow_leaves [get_full_name $leaf] $leaf
+      }
+    }
+    set split 0
+    dict for {name leaf} $slow_leaves {
+      set net [sta::sta_to_db_net $leaf]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set sinks [get_pins -of_objects $leaf -filter "direction==input"]
+      set nearest $clock_slew_limit
+      foreach pin $sinks {
+        set nearest [expr {min($nearest, [get_property $pin slew_max_rise])}]
+      }
+      set distant {}
+      set x 0
+      set y 0
+      foreach pin $sinks {
+        if {[get_property $pin slew_max_rise] > max($clock_slew_limit - 10.0, $nearest + 10.0)} {
+          set iterm [sta::sta_to_db_pin $pin]
+          lappend distant $iterm
+          set box [$iterm getBBox]
+          incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+      if {![llength $distant]} continue
+      set box [[$driver getInst] getBBox]
+      set middle_x [expr {($x / [llength $distant] + ([$box xMin] + [$box xMax]) / 2) / 2}]
+      set middle_y [expr {($y / [llength $distant] + ([$box yMin] + [$box yMax]) / 2) / 2}]
+      set buffer [odb::dbInst_create $block $split_buffer clkbuf_${eco_name}_$split]
+      set branch [odb::dbNet_create $block clknet_${eco_name}_$split]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      foreach iterm $distant {
+        $iterm connect $branch
+      }
+      $buffer setLocation $middle_x $middle_y
+      $buffer setPlacementStatus PLACED
+      puts [format "%s: %d of %d registers on a buffer at (%.1f, %.1f)" $name [llength $distant] [llength $sinks] \
+        [expr {double($middle_x) / $dbu}] [expr {double($middle_y) / $dbu}]]
+      incr split
+    }
+    puts "ECO: $split clock leaves split"
+  }
+}
+if {$eco_round == 2} {
+  split_clock_leaves
+}
+
 # Setup repair
 # Registers keep their size, since a larger flop would take its clock leaf and scan enable net,
 # with hundreds of pins, back to the router. A first trial that let them grow stopped in detailed
 # routing on a scan enable pin without access (DRT-1231).
 set_dont_touch [all_registers -cells]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 150 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 150 -verbose
 unset_dont_touch [all_registers -cells]
 report_slack "after setup repair"
 
@@ -392,61 +477,9 @@ puts "ECO: $port_buffers port buffers"
 # Hold repair
 repair_timing -hold -hold_margin 5 -max_iterations 500 -verbose
 
-# Clock leaves with distant registers
-# A leaf buffer can be left with a few registers far from the rest of its cluster, and the slew
-# there comes from the wire. Registers of such a leaf that see 10 ps more than its nearest one get
-# a buffer of their own, halfway along the wire. The limit is read at SS against 58 ps, since the
-# wire makes SS and TT nearly equal and sign-off holds TT to 60 ps.
-set clock_slew_limit 58.0
-set split_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set slow_leaves {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max_rise] > $clock_slew_limit || [get_property $pin slew_max_fall] > $clock_slew_limit} {
-    set leaf [get_nets -of_objects $pin]
-    dict set slow_leaves [get_full_name $leaf] $leaf
-  }
+if {$eco_round == 1} {
+  split_clock_leaves
 }
-set split 0
-dict for {name leaf} $slow_leaves {
-  set net [sta::sta_to_db_net $leaf]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set sinks [get_pins -of_objects $leaf -filter "direction==input"]
-  set nearest $clock_slew_limit
-  foreach pin $sinks {
-    set nearest [expr {min($nearest, [get_property $pin slew_max_rise])}]
-  }
-  set distant {}
-  set x 0
-  set y 0
-  foreach pin $sinks {
-    if {[get_property $pin slew_max_rise] > max($clock_slew_limit - 10.0, $nearest + 10.0)} {
-      set iterm [sta::sta_to_db_pin $pin]
-      lappend distant $iterm
-      set box [$iterm getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-  }
-  if {![llength $distant]} continue
-  set box [[$driver getInst] getBBox]
-  set middle_x [expr {($x / [llength $distant] + ([$box xMin] + [$box xMax]) / 2) / 2}]
-  set middle_y [expr {($y / [llength $distant] + ([$box yMin] + [$box yMax]) / 2) / 2}]
-  set buffer [odb::dbInst_create $block $split_buffer clkbuf_eco_$split]
-  set branch [odb::dbNet_create $block clknet_eco_$split]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  foreach iterm $distant {
-    $iterm connect $branch
-  }
-  $buffer setLocation $middle_x $middle_y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s: %d of %d registers on a buffer at (%.1f, %.1f)" $name [llength $distant] [llength $sinks] \
-    [expr {double($middle_x) / $dbu}] [expr {double($middle_y) / $dbu}]]
-  incr split
-}
-puts "ECO: $split clock leaves split"
 global_connect
 
 # Only new and resized cells move
@@ -498,7 +531,7 @@ foreach name [dict keys $rewired] {
     puts "ECO: $name with $pins pins to route again"
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_stage}_congestion.rpt
 
 # Guides of the changed nets only
 # The database keeps the route stage's guides for every net, and the router routes again every net
@@ -508,4 +541,4 @@ foreach net [$block getNets] {
     $net clearGuides
   }
 }
-write_stage 8_eco_placed
+write_stage ${eco_stage}_placed

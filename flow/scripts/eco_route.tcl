@@ -1,7 +1,12 @@
 # Detailed route of the ECO's changed nets
+# Round 1 (ECO_ROUND unset or 1) routes 8_eco_placed against 7_route and writes 8_eco; round 2
+# (ECO_ROUND=2) routes 8_eco2_placed against 8_eco and writes 8_eco2.
 source [file join [file dirname [info script]] open.tcl]
 
-read_stage 8_eco_placed
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_source [dict get {1 7_route 2 8_eco} $eco_round]
+set eco_stage [dict get {1 8_eco 2 8_eco2} $eco_round]
+read_stage ${eco_stage}_placed
 set block [ord::get_db_block]
 set reports $::env(DESIGN_BUILD)/reports
 
@@ -22,7 +27,7 @@ proc drawing {master location} {
   return [list $base $location]
 }
 set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $::env(DESIGN_BUILD)/7_route.odb
+odb::read_db $routed_db $::env(DESIGN_BUILD)/$eco_source.odb
 set before {}
 foreach inst [[[$routed_db getChip] getBlock] getInsts] {
   dict set before [$inst getName] [drawing [$inst getMaster] [$inst getLocation]]
@@ -87,11 +92,14 @@ foreach net [$block getNets] {
   }
 }
 set stopped [[[$block findInst {u_bucket_table.g_key\[8\].key_q\[12\]$_DFF_P_}] findITerm SE] getNet]
-if {$stopped ni $again && [$stopped getWire] ne "NULL"} {
+if {$eco_round == 1 && $stopped ni $again && [$stopped getWire] ne "NULL"} {
   lappend again $stopped
 }
 foreach net $again {
   odb::dbWire_destroy [$net getWire]
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "ECO: clock net [$net getName] routed again"
+  }
 }
 puts "ECO: $changed cells added, moved or resized; [llength $again] other nets with wiring over them\
   or stopped on are routed again"
@@ -101,7 +109,7 @@ puts "ECO: $changed cells added, moved or resized; [llength $again] other nets w
 # had none, and a route without them left 126 nets unrouted. A whole global route gives every net
 # guides, and only the nets without wires keep theirs, so the router holds the rest as they are.
 pin_access
-global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/8_eco_route_congestion.rpt
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/${eco_stage}_route_congestion.rpt
 set open_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -115,16 +123,16 @@ foreach net [$block getNets] {
 }
 puts "ECO: $open_nets nets to route"
 
-detailed_route -output_drc $reports/8_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $reports/${eco_stage}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
 if {![design_is_routed -verbose]} {
-  write_stage 8_eco_unrouted
+  write_stage ${eco_stage}_unrouted
   error "nets left unrouted"
 }
 
 # Extraction here would drop the router's patches from the database written below, so the
 # extracted result is read by the next session.
-if {[check_antennas -report_file $reports/8_eco_antennas.rpt] > 0} {
-  write_stage 8_eco_antennas
+if {[check_antennas -report_file $reports/${eco_stage}_antennas.rpt] > 0} {
+  write_stage ${eco_stage}_antennas
   error "antenna violations after the ECO's routing"
 }
-write_stage 8_eco
+write_stage $eco_stage

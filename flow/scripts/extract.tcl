@@ -1,9 +1,12 @@
 # Extraction of the routed database for the ECO stage
 # Extraction drops the router's patches from the wires, so it runs in a session of its own that
-# writes only the SPEF, and the ECO reads that into an untouched copy of the database.
+# writes only the SPEF, and the ECO reads that into an untouched copy of the database. Round 1
+# (ECO_ROUND unset or 1) extracts 7_route, round 2 (ECO_ROUND=2) round 1's routed result 8_eco.
 source [file join [file dirname [info script]] open.tcl]
 
-read_stage 7_route
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_source [dict get {1 7_route 2 8_eco} $eco_round]
+read_stage $eco_source
 set build $::env(DESIGN_BUILD)
 file mkdir $build/objects
 
@@ -12,4 +15,4 @@ foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
   [[ord::get_db_tech] findLayer $cut] setResistance $ohms
 }
 extract_parasitics -ext_model_file $::env(ASAP7_DIR)/rcx_patterns.rules
-write_spef $build/objects/7_route.spef
+write_spef $build/objects/$eco_source.spef

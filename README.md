@@ -63,6 +63,11 @@ specification's 4 mW a bank are estimates.
 
 ## What is open
 
+- The flow now has a second ECO round on the first round's routed and
+  extracted result (`ECO_ROUND=2`), aimed at the setup, hold, slew and
+  clock slew misses below, which the first round's estimates could not
+  see. It has not yet run: the figures in this README come from d2b8132,
+  whose `make signoff` ended at the first round.
 - Setup at SS: -24.5 ps at 163 of 20,228 endpoints (-1.15 ns in all) on
   the routed design of d2b8132, worst on the flush controller's
   `full_q` registers. The ECO stage's own timer read +2.9 ps after its
@@ -146,6 +151,8 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | global route, repair, detailed route | `flow/scripts/route.tcl` | `7_route.odb` |
 | extraction, then the timing ECO on extracted wires: threshold voltages, skew, sizing, port and hold buffers | `flow/scripts/extract.tcl`, `flow/scripts/eco.tcl` | `8_eco_placed.odb` |
 | detailed route of the ECO's nets | `flow/scripts/eco_route.tcl` | `8_eco.odb` |
+| second ECO round on the first round's extracted wires: threshold voltages, slow clock leaves split, slew, setup and hold repair (`ECO_ROUND=2`) | `flow/scripts/extract.tcl`, `flow/scripts/eco.tcl` | `8_eco2_placed.odb` |
+| detailed route of the second round's nets | `flow/scripts/eco_route.tcl` | `8_eco2.odb` |
 | fill, GDS, netlist, picture | `flow/scripts/finish.tcl` | `final.odb`, `final.gds` |
 | hand-off views | `flow/scripts/views.tcl` | `views/` |
 
