@@ -94,5 +94,17 @@ foreach scene {slow fast} {
 }
 report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1 > $reports/final_setup.rpt
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1 > $reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/final_electrical.rpt
+# Clock pins over 58 ps at SS, the limit that the ECO reads against sign-off's 60 ps at TT
+set slow_clock_pins 0
+set worst_clock_slew 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set worst_clock_slew [expr {max($worst_clock_slew, $slew)}]
+  if {$slew > 58.0} {
+    incr slow_clock_pins
+  }
+}
+puts [format "final: %d clock pins over 58 ps at SS, worst %.1f ps" $slow_clock_pins $worst_clock_slew]
 report_design_area
 report_cell_usage
