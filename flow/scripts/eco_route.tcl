@@ -124,6 +124,59 @@ foreach net [$block getNets] {
 puts "ECO: $open_nets nets to route"
 
 detailed_route -output_drc $reports/${eco_stage}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
+
+# Markers that the router leaves
+# Round 2's route kept four markers from its seventh pass to its twentieth: three end-of-line
+# keep-outs on M4 and an M6 short between a held bank read net and a rerouted clock leaf. The
+# router does not rip up a net that it holds, so each net named in a marker loses its wires and is
+# routed again, at most twice. The last report's markers are written to ${eco_stage}_drc_final.rpt.
+proc marker_nets {report} {
+  set nets {}
+  set markers 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    } elseif {[string match "srcs:*" $line]} {
+      foreach source [regexp -all -inline {net:\S+} $line] {
+        dict set nets [string range $source 4 end] 1
+      }
+    }
+  }
+  close $file
+  return [list $markers [dict keys $nets]]
+}
+set report $reports/${eco_stage}_drc.rpt
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+  lassign [marker_nets $report] markers names
+  puts "ECO: $markers router markers on [llength $names] nets"
+  if {$markers == 0} break
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial]} {
+      error "marker net $name not found among the signal nets"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: $name routed again for its markers"
+  }
+  global_route -congestion_iterations 5 -allow_congestion
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+  set report $reports/${eco_stage}_drc_repair$attempt.rpt
+  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+}
+file copy -force $report $reports/${eco_stage}_drc_final.rpt
+lassign [marker_nets $report] markers names
+puts "ECO: $markers router markers left"
 if {![design_is_routed -verbose]} {
   write_stage ${eco_stage}_unrouted
   error "nets left unrouted"

@@ -20,16 +20,15 @@ if {![design_is_routed -verbose]} {
   error "nets left unrouted"
 }
 check_antennas -report_file $reports/final_antennas.rpt
+# Markers of the last detailed route, that of the second ECO round
 set markers 0
-if {[file exists $reports/7_route_drc.rpt]} {
-  set drc [open $reports/7_route_drc.rpt]
-  foreach line [split [read $drc] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
+set drc [open $reports/8_eco2_drc_final.rpt]
+foreach line [split [read $drc] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
   }
-  close $drc
 }
+close $drc
 puts "router DRC markers: $markers"
 
 # Database, DEF and netlist
