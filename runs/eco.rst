@@ -317,3 +317,82 @@ wire-load estimates on its new nets, read 27 ps better than sign-off on
 the routed result. These have not been read further in this run; the
 next round should route the changed clock leaves on their own rule and
 time the ECO on the router's wires before it is accepted.
+
+Second round on the routed result
+---------------------------------
+
+The whole flow was rebuilt from a clean checkout on a new machine (flow
+2a9f39a and after). Synthesis, placement, the tree, the route and the first
+ECO round repeated the earlier run: the first round's route began with the
+same 7,079 markers and ended clean. A second ECO round (``ECO_ROUND=2``)
+now reads the first round's routed database, ``8_eco.odb``, with its own
+wires extracted, and routes its nets against it.
+
+On those wires OpenSTA gave the same figures as the whole sign-off run of
+d2b8132, so the extraction and the flow's timer agree with sign-off on this
+layout::
+
+    ECO round 2: 8_eco to 8_eco2_placed
+    start slow: setup WNS -24.5 ps TNS -1149.7 ps, hold WNS 3.0 ps TNS 0.0 ps
+    start fast: setup WNS 215.7 ps TNS 0.0 ps, hold WNS -13.2 ps TNS -22.4 ps
+
+The first trial (flow 2a9f39a) stopped in setup repair::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_assign.wptr_q\[2\]\[1\]$_SDFFCE_PN1P_/SI' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _001022_
+
+The registers are kept at their size so that their clock leaves and scan
+enable nets stay as routed; under a dont-touch the resizer cannot buffer
+ahead of their pins. Round 2 therefore keeps them by dont-use on every
+sequential cell and turns gate cloning off (018fa97). Round 1 keeps its
+dont-touch, under which it ran through, so its result is unchanged.
+
+Run on 018fa97, round 2 did the following, in this order:
+
+- 48 cells to SLVT on failing setup paths (WNS stayed at -24.5 ps, TNS
+  from -1.15 to -1.05 ns);
+- 2 cells to RVT on the two failing hold paths (hold at FF from -13.2 to
+  +0.6 ps);
+- one slew driver to SLVT and one buffer from ``repair_design``;
+- two clock leaves split, before the repairs:
+  ``clknet_leaf_121_clk_regs`` (10 of 23 registers) and
+  ``clknet_leaf_11_u_egress.read_clock`` (24 of 30);
+- setup repair with a 10 ps margin: 118 cells resized, 4 buffers, WNS
+  +4.7 ps on the estimates;
+- 6 hold buffers.
+
+45 cells were added, resized or moved. Their 199 nets, and 119 more with
+wires over them, among them the leaves 4, 18 and 95 of ``clk_regs``,
+were routed again. The route ended after pass 20 with four markers left
+from pass 7 on: three end-of-line keep-outs on M4 between two held and
+rerouted signal nets, and an M6 short between the held bank read net
+``u_bank_0.rd_data[12]`` and the rerouted leaf 121. The router does not rip
+up a net that it holds. The ECO route now takes the wires off every net
+that a remaining marker names and routes them again, at most twice
+(aed695b). On aed695b the route of round 2 repeated the first trial and
+ended with the same four markers; the four nets were routed again, and
+the same four markers came back at the same places. A read of the
+database placed them: the three M4 keep-outs at (107.13, 107.62) um lie
+between the B1 and B2 pins of one cell, ``_097602_`` (OA222x2, SLVT), whose
+pins take ``net16880`` and ``net23057``, so they most likely come from that
+cell's pin access rather than from the order of routing; the M6 short at
+(113.53, 15.81) um lies over the bank ``u_bank_5.u_ram``, 3 um from the
+split buffer ``clkbuf_eco2_0`` at (109.8, 14.9) um. Neither has been tried
+further: moving that cell, and keeping split buffers off the banks'
+edges, are the next steps.
+
+The fill stage's own timing of that layout (four markers left), on
+extracted wires::
+
+    final slow: setup WNS -19.4 ps TNS -67.7 ps, hold WNS -3.6 ps TNS -3.6 ps
+    final fast: setup WNS 215.5 ps TNS 0.0 ps, hold WNS -8.1 ps TNS -17.2 ps
+    final: 0 clock pins over 58 ps at SS, worst 58.0 ps
+
+and no slew or capacitance violator. The clock slew and data slew misses
+of d2b8132 are gone on OpenSTA's reading, and setup TNS fell from -1.15 ns
+to -68 ps, but round 2 makes misses of its own through its clock changes.
+The worst hold path now ends at ``u_egress.read_data[42]/SI``, whose capture
+clock goes through the new ``clkbuf_eco2_1`` (18.6 ps) and 13.5 ps of its
+wire: the hold repair read that new net from estimates. The worst setup
+path captures on leaf 18 of ``clk_regs``, one of the leaves routed again
+because its wires lay over a changed cell.

@@ -439,3 +439,23 @@ counts the detailed router's markers.
      - 0 after pass 6
      - 9,491
      - ``eco.rst``, ``signoff.rst``
+   * - rebuild of the whole flow on a new machine, first ECO round
+     - 22e12c3, flow 2a9f39a
+     - synthesis to the first ECO round's route; same route markers as d2b8132
+     - -24.5 (OpenSTA on extracted wires, as sign-off on d2b8132)
+     - -1.15
+     - -13.2 at FF
+     - 
+     - 0 after the ECO route
+     - 
+     - ``eco.rst``
+   * - second ECO round on the first round's extracted wires
+     - 22e12c3, flows 018fa97 and aed695b
+     - second ECO round and its route, fill (fill stage's timing)
+     - -19.4
+     - -0.068
+     - -8.1 at FF
+     - 
+     - 4, unchanged by two reroutes of their nets
+     - 
+     - ``eco.rst``

@@ -26,7 +26,11 @@ by 13.2 ps at 2 endpoints, 15 pins exceed the slew limit at SS by up to
 18 ps, and 19 clock pins exceed the clock slew limit at TT (68 ps against
 60 ps). DRC, LVS, routing, the RTL comparison, the constraint audits,
 port skew, IR drop and the function checks pass, as do the project's own
-checks (targets, scan shift, four-state simulation, IR map).
+checks (targets, scan shift, four-state simulation, IR map). A second ECO
+round on the routed and extracted result (flow aed695b) clears the clock
+and data slew misses and cuts setup TNS on OpenSTA's reading, but brings
+hold and setup misses of its own and leaves four router markers; its whole
+sign-off run has not finished at this commit (What is open).
 
 The figures below come from the runs named in the last column, on the
 commit given there, and `runs/` keeps a record of each. The picture is the
@@ -64,10 +68,20 @@ specification's 4 mW a bank are estimates.
 ## What is open
 
 - The flow now has a second ECO round on the first round's routed and
-  extracted result (`ECO_ROUND=2`), aimed at the setup, hold, slew and
-  clock slew misses below, which the first round's estimates could not
-  see. It has not yet run: the figures in this README come from d2b8132,
-  whose `make signoff` ended at the first round.
+  extracted result (`ECO_ROUND=2`, `runs/eco.rst`). On a rebuild of the
+  whole flow, the first round repeated d2b8132, and OpenSTA on its
+  extracted wires read the same setup and hold as the sign-off run.
+  On the layout of round 2 (flow aed695b), the fill stage's own timing on
+  extracted wires reads setup -19.4 ps at SS (TNS -68 ps), hold -8.1 ps at
+  FF and -3.6 ps at SS, no clock pin over 58 ps at SS and no slew
+  violator. Round 2's own clock changes cause the new misses: the hold miss
+  is captured behind its new split buffer `clkbuf_eco2_1`, timed from
+  estimates, and the setup miss on leaf 18 of `clk_regs`, routed again.
+  Its route leaves four router markers that two reroutes of their nets did
+  not clear: three M4 end-of-line keep-outs at the pins of one OA222 cell
+  and an M6 short over the bank `u_bank_5.u_ram` beside the split buffer
+  `clkbuf_eco2_0`. The whole sign-off run of this layout has not finished
+  at this commit; the table above gives d2b8132.
 - Setup at SS: -24.5 ps at 163 of 20,228 endpoints (-1.15 ns in all) on
   the routed design of d2b8132, worst on the flush controller's
   `full_q` registers. The ECO stage's own timer read +2.9 ps after its
