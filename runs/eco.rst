@@ -381,10 +381,11 @@ split buffer ``clkbuf_eco2_0`` at (109.8, 14.9) um. Neither has been tried
 further: moving that cell, and keeping split buffers off the banks'
 edges, are the next steps.
 
-The fill stage's own timing of that layout (four markers left), on
-extracted wires::
+The fill stage's own timing of the layout of aed695b (four markers left),
+on extracted wires (018fa97's layout read the same, with TNS -67.7 ps)::
 
-    final slow: setup WNS -19.4 ps TNS -67.7 ps, hold WNS -3.6 ps TNS -3.6 ps
+    router DRC markers: 4
+    final slow: setup WNS -19.4 ps TNS -68.2 ps, hold WNS -3.6 ps TNS -3.6 ps
     final fast: setup WNS 215.5 ps TNS 0.0 ps, hold WNS -8.1 ps TNS -17.2 ps
     final: 0 clock pins over 58 ps at SS, worst 58.0 ps
 
