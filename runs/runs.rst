@@ -459,3 +459,13 @@ counts the detailed router's markers.
      - 4, unchanged by two reroutes of their nets
      - 
      - ``eco.rst``
+   * - whole sign-off run of the second ECO round's layout
+     - 22e12c3, flow aed695b
+     - GDS, sign-off FAIL (electrical and clocks on stale pending rows, no miss), slack open
+     - -19.4 (sign-off, 8 endpoints)
+     - -0.068
+     - -8.1 at FF, -5.9 at TT, -3.6 at SS
+     - 
+     - 4 (router); sign-off DRC, LVS, routing pass
+     - 9,494
+     - ``signoff.rst``

@@ -1,6 +1,50 @@
 Whole sign-off runs
 ===================
 
+Run of aed695b
+--------------
+
+``make signoff SIGNOFF_CORES=14`` on a machine rebuilt from a clean
+checkout: synthesis to the first ECO round repeated d2b8132, then the second
+ECO round, its route (four router markers left), fill, GDS and views, then
+``signoff run`` with ``--record`` and the project's own checks. The pending
+list was still that of d2b8132, with rows for slack, electrical and clocks.
+
+======================= ======== =============================================================
+Check                   Result   Figures and notes
+======================= ======== =============================================================
+25 checks               PASS     among them drc (44 of 216 windows), lvs (metal traced),
+                                 routing (the clock rule's nets held to the LEF's spacing),
+                                 equiv, rtl, gatesim, power, ir, crossings and port skew
+electrical              FAIL     no miss on the layout: it failed only on its pending row,
+                                 under which nothing fails any more
+clocks                  FAIL     the same: no clock slew miss left, only the stale row
+slack                   OPEN     setup at SS in ``func`` -19.399 ps at 8 of 20,228
+                                 endpoints, -68 ps in all, from
+                                 ``u_bucket_table.position_q[9][2]`` into
+                                 ``u_match.m_hit_any[5]``; hold -3.586 ps at SS, -5.948 ps
+                                 at TT and -8.065 ps at FF, 1 to 3 endpoints in both modes,
+                                 from ``u_egress.gen_entry[2].u_entry.q[74]`` into the scan
+                                 input of ``u_egress.read_data[42]``
+======================= ======== =============================================================
+
+The verdict was SIGNOFF FAIL: 25 passed, clocks and electrical failed on
+their stale pending rows, slack open. The recorded figures
+(``signoff.csv``): setup -0.019399 ns, hold -0.008065 ns, cell area
+9,494.1 um2, power 114.206 mW, wire length 606,429 um. The audits took
+about 2,300 s. Of the own checks, ``check-targets`` passed (SLVT 23.1%,
+15,103 of 65,249 cells; insertion 315.9 ps at SS, banks 276.0 ps; pins and
+layers as specified); the machine was shut down while ``scan-shift``,
+``x-check`` and ``ir-map`` ran, so those three have no result for this
+layout. The pending list now holds the slack row alone, with these
+figures.
+
+The hold path's capture clock passes the second round's split buffer
+``clkbuf_eco2_1`` (18.6 ps) and 13.5 ps of its wire, a net that the
+round's hold repair timed from estimates. The setup path captures on leaf
+18 of ``clk_regs``, whose wire the round's route laid again because it ran
+over a resized cell.
+
 Run of 7a7bf3c
 --------------
 

@@ -19,22 +19,24 @@ leaves no overflow (e383884). Flow commit d2b8132 took that netlist through
 an ECO stage that adds cells (useful skew, buffers ahead of early
 counter registers, sizing, a port buffer and hold buffers) and a detailed
 route of its nets, to GDS with `make signoff`. That whole sign-off run
-reached a verdict on every check in both modes and ended in SIGNOFF OPEN
-with 25 checks passed: slack, electrical and clocks are open on their
-pending rows. Setup at SS misses by 24.5 ps at 163 endpoints, hold at FF
-by 13.2 ps at 2 endpoints, 15 pins exceed the slew limit at SS by up to
-18 ps, and 19 clock pins exceed the clock slew limit at TT (68 ps against
-60 ps). DRC, LVS, routing, the RTL comparison, the constraint audits,
-port skew, IR drop and the function checks pass, as do the project's own
-checks (targets, scan shift, four-state simulation, IR map). A second ECO
-round on the routed and extracted result (flow aed695b) clears the clock
-and data slew misses and cuts setup TNS on OpenSTA's reading, but brings
-hold and setup misses of its own and leaves four router markers; its whole
-sign-off run has not finished at this commit (What is open).
+reached a verdict on every check in both modes: setup at SS missed by
+24.5 ps at 163 endpoints, hold at FF by 13.2 ps, and 15 pins the slew
+limit and 19 clock pins the clock slew limit. Flow aed695b adds a second
+ECO round on the routed and extracted result of the first, and its whole
+`make signoff` run, rebuilt from a clean checkout, reached a verdict on
+every check in both modes. 25 checks pass, among them DRC, LVS, routing,
+the RTL comparison, equivalence, gate-level simulation, power, IR drop,
+crossings and port skew. The slew and clock slew misses are gone; the
+electrical and clocks checks failed only on their pending rows, which
+named misses that no longer exist, and those rows are now removed. Slack
+is open: setup at SS misses by 19.4 ps at 8 of 20,228 endpoints (-68 ps
+in all), and hold by 8.1 ps at FF, 5.9 ps at TT and 3.6 ps at SS at 1 to
+3 endpoints. The project's target check passes on that layout; its scan
+shift, four-state and IR map checks did not finish on it (What is open).
 
 The figures below come from the runs named in the last column, on the
 commit given there, and `runs/` keeps a record of each. The picture is the
-routed layout of d2b8132 (M2 to M7, with the supply straps on M5 to M7).
+routed layout of aed695b (M2 to M7, with the supply straps on M5 to M7).
 Figures that rest on the bank macros' typical-only timing view or on the
 specification's 4 mW a bank are estimates.
 
@@ -50,16 +52,16 @@ specification's 4 mW a bank are estimates.
 | cells | about 50,000 (limit 100,000) | 57,491 at synthesis (9b150a1); 65,085 in the routed design without fill and taps | synthesis report; `scripts/check_targets.tcl` on 7a7bf3c |
 | outline | 1.5:1 at 52% starting utilisation | 170.10 x 113.40 um core, 52.1% | `scripts/check_floorplan.tcl` in CI (c745fa4) |
 | pins | ingress west, egress east, AHB, clocks and scan south, M4 to M6 | all 1,356 as specified | same, and `scripts/check_targets.tcl` on the routed design |
-| SLVT share | at most 35% of cells | 23.0% in the routed design | `scripts/check_targets.tcl` on d2b8132 |
-| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | -24.5 ps at 163 of 20,228 endpoints (-1.15 ns in all); **not met** | whole sign-off run on d2b8132, `runs/eco.rst` |
+| SLVT share | at most 35% of cells | 23.1% (15,103 of 65,249 cells) in the routed design | `scripts/check_targets.tcl` on aed695b |
+| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | -19.4 ps at 8 of 20,228 endpoints (-68 ps in all); **not met** | whole sign-off run on aed695b, `runs/signoff.rst` |
 | fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +760.8 ps | whole sign-off run on 7a7bf3c, `timing/func/SS/setup.rpt` |
-| hold, FF | 10 ps uncertainty | -13.2 ps at FF and -7.2 ps at TT at 2 endpoints in both modes; **not met** | whole sign-off run on d2b8132 |
-| core insertion delay | at most 350 ps at SS, every sink | 315.8 ps on extracted wires, banks 276.0 ps | `scripts/check_targets.tcl` on d2b8132 |
-| static IR drop | 2.4% at workload power (3% at 1.25 times) | 2.40% at 1.25 times the workload (estimate: banks at 4 mW) | sign-off `ir` and `scripts/ir_map.py` on d2b8132 |
-| slew, capacitance, fanout | the kit's limits | slew over 0.32 ns at 15 pins at SS (worst 0.338 ns), 8 at TT and 8 at FF; clock slew 68 ps at 19 pins at TT against 60 ps; capacitance met; **not met** | whole sign-off run on d2b8132 |
-| power under the workload | (feeds the drop) | 114.1 mW, estimate with the banks at 4 mW | sign-off `power` on 7a7bf3c |
+| hold, FF | 10 ps uncertainty | -8.1 ps at FF, -5.9 ps at TT and -3.6 ps at SS, 1 to 3 endpoints in both modes; **not met** | whole sign-off run on aed695b |
+| core insertion delay | at most 350 ps at SS, every sink | 315.9 ps on extracted wires, banks 276.0 ps | `scripts/check_targets.tcl` on aed695b |
+| static IR drop | 2.4% at workload power (3% at 1.25 times) | sign-off `ir` passes on aed695b; the map at 1.25 times the workload read 2.40% on d2b8132 (estimate: banks at 4 mW) | sign-off `ir` on aed695b, `scripts/ir_map.py` on d2b8132 |
+| slew, capacitance, fanout | the kit's limits | met, clock slew included (60 ps at TT) | whole sign-off run on aed695b (`electrical`, `clocks`) |
+| power under the workload | (feeds the drop) | 114.2 mW, estimate with the banks at 4 mW | sign-off `power` on aed695b |
 | signal layers | M1 to M7; M8 and M9 supply only | no signal above M7 | `scripts/check_targets.tcl` and sign-off `routing` on 7a7bf3c |
-| routing, DRC, LVS | no overflow, no DRC, clean LVS | no markers after the ECO route's pass 6; sign-off's routing, DRC and LVS pass | `runs/eco.rst`, whole sign-off run on d2b8132 |
+| routing, DRC, LVS | no overflow, no DRC, clean LVS | sign-off's routing, DRC and LVS pass; the second ECO round's route leaves four router markers (What is open) | whole sign-off run on aed695b, `runs/eco.rst` |
 | equivalence | final netlist equal to the RTL | final netlist equal to the synthesised one and to the RTL (2 of 31,419 compare points on 20,000 random cycles) | whole sign-off run on 7a7bf3c (`equiv`, `rtl`) |
 | gate-level simulation | the bench on both netlists | passes on the synthesised and final netlists; scan shift through all eight chains passes on the final netlist | sign-off `gatesim`, `scripts/scan_shift_sim` on 7a7bf3c |
 | port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` on the stitched placement, in CI (c745fa4) |
@@ -67,35 +69,33 @@ specification's 4 mW a bank are estimates.
 
 ## What is open
 
-- The flow now has a second ECO round on the first round's routed and
-  extracted result (`ECO_ROUND=2`, `runs/eco.rst`). On a rebuild of the
-  whole flow, the first round repeated d2b8132, and OpenSTA on its
-  extracted wires read the same setup and hold as the sign-off run.
-  On the layout of round 2 (flow aed695b), the fill stage's own timing on
-  extracted wires reads setup -19.4 ps at SS (TNS -68 ps), hold -8.1 ps at
-  FF and -3.6 ps at SS, no clock pin over 58 ps at SS and no slew
-  violator. Round 2's own clock changes cause the new misses: the hold miss
-  is captured behind its new split buffer `clkbuf_eco2_1`, timed from
-  estimates, and the setup miss on leaf 18 of `clk_regs`, routed again.
-  Its route leaves four router markers that two reroutes of their nets did
-  not clear: three M4 end-of-line keep-outs at the pins of one OA222 cell
-  and an M6 short over the bank `u_bank_5.u_ram` beside the split buffer
-  `clkbuf_eco2_0`. The whole sign-off run of this layout has not finished
-  at this commit; the table above gives d2b8132.
-- Setup at SS: -24.5 ps at 163 of 20,228 endpoints (-1.15 ns in all) on
-  the routed design of d2b8132, worst on the flush controller's
-  `full_q` registers. The ECO stage's own timer read +2.9 ps after its
-  placement, with wire-load estimates on its new nets, so it is 27 ps
-  optimistic against the routed result. The 7a7bf3c layout (swaps only)
-  read -23.6 ps at 46 endpoints. Synthesis is not the lever: the logic
-  alone leaves 158 ps (`runs/estimates.rst`).
-- Hold at FF: -13.2 ps at 2 endpoints, and clock slew at TT: 68 ps at 19
-  pins, both on the clock leaf `clkbuf_leaf_121_clk_regs`, whose wire the
-  ECO routed again after giving eight of its registers to a skew buffer.
-  The changed clock leaves should keep the tree's layers and rule in the
-  ECO route.
-- Slew: 15 pins over 0.32 ns at SS (worst 0.338 ns), 8 at TT and 8 at FF.
-  Not yet read on this layout.
+- Slack, on the whole sign-off run of aed695b: setup at SS -19.4 ps at 8
+  of 20,228 endpoints (-68 ps in all), from
+  `u_bucket_table.position_q[9][2]` into `u_match.m_hit_any[5]`, and hold
+  -8.1 ps at FF, -5.9 ps at TT and -3.6 ps at SS at 1 to 3 endpoints in
+  both modes, into the scan input of `u_egress.read_data[42]`. The second
+  ECO round's own clock changes cause both: the hold path is captured
+  behind its split buffer `clkbuf_eco2_1`, whose new net its hold repair
+  timed from estimates, and the setup path on leaf 18 of `clk_regs`, whose
+  wire its route laid again because it ran over a resized cell
+  (`runs/eco.rst`, `runs/signoff.rst`).
+- The second round's route leaves four router markers that two reroutes of
+  their nets did not clear: three M4 end-of-line keep-outs at the B1 and B2
+  pins of one OA222 cell, `_097602_`, and an M6 short between
+  `u_bank_0.rd_data[12]` and leaf 121 of `clk_regs` over the bank
+  `u_bank_5.u_ram`, 3 um from the split buffer `clkbuf_eco2_0`. Sign-off's
+  DRC (on 44 of 216 windows), LVS and routing checks pass on that layout
+  all the same. Moving that cell, and keeping split buffers off the banks'
+  edges, have not been tried.
+- The own checks `scan-shift`, `x-check` and `ir-map` have no result on the
+  layout of aed695b: the machine was shut down while they ran. They passed
+  on d2b8132.
+- The first round's figures, for comparison: on d2b8132 setup missed by
+  24.5 ps at 163 endpoints, worst on the flush controller's `full_q`
+  registers, with the ECO's own timer 27 ps optimistic against the routed
+  result; hold missed by 13.2 ps at FF, and 19 clock pins on the leaf that
+  the ECO routed again exceeded the clock slew limit. Synthesis is not the
+  lever: the logic alone leaves 158 ps (`runs/estimates.rst`).
 - `scan_in[6]` now has a port buffer from the ECO stage; the stitching
   script should add port buffers itself at the next rebuild from
   placement.
