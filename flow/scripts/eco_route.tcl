@@ -165,7 +165,9 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
     }
     puts "ECO: $name routed again for its markers"
   }
-  global_route -congestion_iterations 5 -allow_congestion
+  # A congestion report of its own, since without one the report went to a file of no set name
+  global_route -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $reports/${eco_stage}_route_congestion_repair$attempt.rpt
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       $net clearGuides
