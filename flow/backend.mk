@@ -1,7 +1,7 @@
 # Back half of the physical flow of savannah_ser, from the placed design to the hand-off views
 backend_saved_goal := $(.DEFAULT_GOAL)
 
-.PHONY: stitch cts route eco eco2 finish views check-floorplan check-targets scan-shift x-check ir-map check-cases
+.PHONY: stitch cts route eco eco2 eco3 finish views check-floorplan check-targets scan-shift x-check ir-map check-cases
 
 # Scan chains by location
 $(eval $(call flow_stamp,stitch,$(FLOW_BUILD)/5_place.odb flow/scripts/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/5_place.odb))
@@ -52,8 +52,16 @@ $(FLOW_BUILD)/8_eco2.odb: $(FLOW_BUILD)/inputs/eco2_route.sha256
 	ECO_ROUND=2 $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco2_route.log \
 		flow/scripts/eco_route.tcl
 
+# Third round, threshold voltages only, on the second round's routed result with its wires extracted:
+# no cell changes its drawing, so no wire changes
+$(eval $(call flow_stamp,eco3,$(FLOW_BUILD)/8_eco2.odb flow/scripts/extract.tcl flow/scripts/eco_swap.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco2.odb))
+eco3: $(FLOW_BUILD)/8_eco3.odb
+$(FLOW_BUILD)/8_eco3.odb: $(FLOW_BUILD)/inputs/eco3.sha256
+	ECO_ROUND=3 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_extract3.log flow/scripts/extract.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_eco3.log flow/scripts/eco_swap.tcl
+
 # Fill, database, DEF, netlist, GDS and picture
-$(eval $(call flow_stamp,finish,$(FLOW_BUILD)/8_eco2.odb flow/scripts/finish.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco2.odb))
+$(eval $(call flow_stamp,finish,$(FLOW_BUILD)/8_eco3.odb flow/scripts/finish.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco3.odb))
 finish: $(FLOW_BUILD)/final.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/inputs/finish.sha256
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/9_finish.log flow/scripts/finish.tcl

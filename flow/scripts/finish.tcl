@@ -1,7 +1,7 @@
 # Fill and the final files of savannah_ser
 source [file join [file dirname [info script]] open.tcl]
 
-read_stage 8_eco2
+read_stage 8_eco3
 set build $::env(DESIGN_BUILD)
 set platform $::env(ASAP7_DIR)
 set flow_home [file normalize $platform/../..]

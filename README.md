@@ -167,6 +167,7 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | detailed route of the ECO's nets | `flow/scripts/eco_route.tcl` | `8_eco.odb` |
 | second ECO round on the first round's extracted wires: threshold voltages, slow clock leaves split, slew, setup and hold repair (`ECO_ROUND=2`) | `flow/scripts/extract.tcl`, `flow/scripts/eco.tcl` | `8_eco2_placed.odb` |
 | detailed route of the second round's nets | `flow/scripts/eco_route.tcl` | `8_eco2.odb` |
+| third ECO round on the second round's extracted wires: threshold voltages only, for setup at SS and hold at SS, TT and FF, with no cell moved or resized (`ECO_ROUND=3` for the extraction) | `flow/scripts/extract.tcl`, `flow/scripts/eco_swap.tcl` | `8_eco3.odb` |
 | fill, GDS, netlist, picture | `flow/scripts/finish.tcl` | `final.odb`, `final.gds` |
 | hand-off views | `flow/scripts/views.tcl` | `views/` |
 
