@@ -210,6 +210,26 @@ proc timing_figures {} {
   }
   return [list $setup_wns $setup_tns $hold_wns]
 }
+# Leaves that clock a register on a port path are left alone, since sign-off holds those registers
+# within 50 ps of their mean clock arrival. The scan ports are left out, as in eco.tcl.
+set port_registers {}
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend outputs $port
+  }
+}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+puts "ECO: [dict size $port_registers] registers on port paths"
 set leaf_swaps {}
 for {set round 1} {$round <= 2} {incr round} {
   set leaves {}
@@ -228,6 +248,16 @@ for {set round 1} {$round <= 2} {incr round} {
   set count 0
   dict for {name entry} $leaves {
     lassign $entry buffer leaf
+    set on_port 0
+    foreach pin [get_pins -of_objects $leaf -filter "direction==input"] {
+      if {[dict exists $port_registers [get_full_name [lindex [get_cells -of_objects $pin] 0]]]} {
+        set on_port 1
+      }
+    }
+    if {$on_port} {
+      puts "ECO: leaf buffer $name clocks port registers, left alone"
+      continue
+    }
     lassign [timing_figures] setup_wns setup_tns hold_wns
     swap $buffer L
     lassign [timing_figures] new_setup_wns new_setup_tns new_hold_wns
