@@ -186,16 +186,19 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts "ECO: $hold_swaps swaps for hold, $undone undone for setup"
 
-# Capture leaves
-# Where a setup path still fails, its capture register's leaf buffer (SLVT, like the whole tree) goes
-# to LVT, the plan's flavour for the tree, which delays that leaf by a few picoseconds: useful skew
-# without a new cell or wire. The swap stands only if setup WNS at SS is no worse, setup TNS at SS is
-# better, hold WNS at every corner stays above the lower of its old figure and the target, and every
-# sink of the leaf keeps its clock slew within 58 ps at SS (eco.tcl) and its insertion delay within
-# 345 ps at SS, against the specification's 350 ps.
+# Clock buffers to LVT
+# Where a setup path still fails, an SLVT buffer (the whole tree's flavour) on its capture clock goes
+# to LVT, the plan's flavour for the tree, which delays the registers below it by a few picoseconds;
+# where a hold path still fails, one on its launch clock does. That is useful skew without a new cell
+# or wire. Candidates are the register's leaf buffer and the two buffers above it. A swap stands only
+# if it gains setup TNS at SS or hold TNS, loses neither setup WNS at SS nor hold WNS below the lower
+# of its old figure and the target, and every register below the buffer keeps its clock slew within
+# 58 ps at SS (as in eco.tcl), its insertion delay within 345 ps at SS against the specification's
+# 350 ps, and, for a register on a port path, its clock arrival at SS within 45 ps of the port
+# registers' mean on its clock, against sign-off's 50 ps.
 set leaf_slack 0.0
 proc timing_figures {} {
-  global leaf_slack
+  global leaf_slack hold_target
   set setup_wns $leaf_slack
   set setup_tns 0.0
   foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 \
@@ -208,11 +211,54 @@ proc timing_figures {} {
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
     set hold_wns [expr {min($hold_wns, [get_property $path_end slack])}]
   }
-  return [list $setup_wns $setup_tns $hold_wns]
+  set hold_tns 0.0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $hold_target] {
+    set hold_tns [expr {$hold_tns + [get_property $path_end slack] - $hold_target}]
+  }
+  return [list $setup_wns $setup_tns $hold_wns $hold_tns]
 }
-# Leaves that clock a register on a port path are left alone, since sign-off holds those registers
-# within 50 ps of their mean clock arrival. The scan ports are left out, as in eco.tcl.
-set port_registers {}
+
+# Register clock pins below a clock buffer, through buffers and clock gates
+proc clock_sinks {buffer} {
+  set sinks {}
+  set queue [list $buffer]
+  while {[llength $queue]} {
+    set cell [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+        set load [lindex [get_cells -of_objects $pin] 0]
+        if {[regexp {^(BUF|ICG)} [get_property $load ref_name]]} {
+          lappend queue $load
+        } else {
+          lappend sinks $pin
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# The SLVT buffers on a register's clock, from its leaf upward, at most three
+proc clock_buffers {clock_pin} {
+  set buffers {}
+  set pin $clock_pin
+  for {set level 0} {$level < 3} {incr level} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {![llength $driver]} break
+    set cell [lindex [get_cells -of_objects [lindex $driver 0]] 0]
+    if {![string match BUF* [get_property $cell ref_name]]} break
+    if {[lindex [flavour $cell] 1] eq "SL"} {
+      lappend buffers $cell
+    }
+    set pin [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+  }
+  return $buffers
+}
+
+# Registers on port paths, and their mean clock arrival at SS on each clock. The scan ports are left
+# out, as in eco.tcl.
 set inputs {}
 foreach port [all_inputs -no_clocks] {
   if {![string match scan_* [get_full_name $port]]} {
@@ -225,64 +271,89 @@ foreach port [all_outputs] {
     lappend outputs $port
   }
 }
+set port_registers {}
 foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
     [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
   dict set port_registers [get_full_name $cell] 1
 }
-puts "ECO: [dict size $port_registers] registers on port paths"
-set leaf_swaps {}
-for {set round 1} {$round <= 2} {incr round} {
-  set leaves {}
+set port_sum {}
+set port_count {}
+dict for {name flag} $port_registers {
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {![llength $clock_pin]} continue
+  set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+  dict incr port_count $clock
+  dict set port_sum $clock [expr {([dict exists $port_sum $clock] ? [dict get $port_sum $clock] : 0.0) \
+    + [get_property $clock_pin arrival_max_rise]}]
+}
+set port_mean {}
+dict for {clock count} $port_count {
+  dict set port_mean $clock [expr {[dict get $port_sum $clock] / $count}]
+  puts [format "ECO: %d port registers on %s, mean clock arrival %.1f ps at SS" $count $clock \
+    [dict get $port_mean $clock]]
+}
+
+set clock_swaps {}
+for {set round 1} {$round <= 3} {incr round} {
+  set candidates {}
   foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
       -slack_max $leaf_slack] {
-    set inst [lindex [get_cells -of_objects [$path_end pin]] 0]
-    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
-    if {![llength $clock_pin]} continue
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"] {
-      set buffer [lindex [get_cells -of_objects $driver] 0]
-      if {[string match BUF* [get_property $buffer ref_name]] && [lindex [flavour $buffer] 1] eq "SL"} {
-        dict set leaves [get_full_name $buffer] [list $buffer [get_nets -of_objects $clock_pin]]
+    set clock_pin [get_pins -quiet [get_full_name [lindex [get_cells -of_objects [$path_end pin]] 0]]/CLK]
+    if {[llength $clock_pin]} {
+      foreach buffer [clock_buffers $clock_pin] {
+        dict set candidates [get_full_name $buffer] [list $buffer capture]
       }
     }
   }
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $hold_target] {
+    set start [get_property $path_end startpoint]
+    if {[get_property $start direction] ne "input" || ![string match */CLK [get_full_name $start]]} continue
+    foreach buffer [clock_buffers $start] {
+      dict set candidates [get_full_name $buffer] [list $buffer launch]
+    }
+  }
   set count 0
-  dict for {name entry} $leaves {
-    lassign $entry buffer leaf
-    set on_port 0
-    foreach pin [get_pins -of_objects $leaf -filter "direction==input"] {
-      if {[dict exists $port_registers [get_full_name [lindex [get_cells -of_objects $pin] 0]]]} {
-        set on_port 1
-      }
-    }
-    if {$on_port} {
-      puts "ECO: leaf buffer $name clocks port registers, left alone"
-      continue
-    }
-    lassign [timing_figures] setup_wns setup_tns hold_wns
+  dict for {name entry} $candidates {
+    lassign $entry buffer side
+    if {[lindex [flavour $buffer] 1] ne "SL"} continue
+    lassign [timing_figures] setup_wns setup_tns hold_wns hold_tns
     swap $buffer L
-    lassign [timing_figures] new_setup_wns new_setup_tns new_hold_wns
+    lassign [timing_figures] new_setup_wns new_setup_tns new_hold_wns new_hold_tns
     set worst_slew 0.0
     set worst_arrival 0.0
-    foreach pin [get_pins -of_objects $leaf -filter "direction==input"] {
+    set worst_offset 0.0
+    set sinks [clock_sinks $buffer]
+    foreach pin $sinks {
       set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      set worst_arrival [expr {max($worst_arrival, [get_property $pin arrival_max_rise])}]
+      set arrival [get_property $pin arrival_max_rise]
+      set worst_arrival [expr {max($worst_arrival, $arrival)}]
+      set register [get_full_name [lindex [get_cells -of_objects $pin] 0]]
+      if {[dict exists $port_registers $register]} {
+        set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+        set worst_offset [expr {max($worst_offset, abs($arrival - [dict get $port_mean $clock]))}]
+      }
     }
-    set kept [expr {$new_setup_wns >= $setup_wns - 0.05 && $new_setup_tns > $setup_tns + 0.5
-                    && $new_hold_wns >= min($hold_wns, $hold_target) && $worst_slew <= 58.0
-                    && $worst_arrival <= 345.0}]
-    puts [format "ECO: leaf buffer %s to LVT: setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps,\
-      sink slew %.1f ps, insertion %.1f ps: %s" $name $setup_wns $new_setup_wns $setup_tns $new_setup_tns \
-      $hold_wns $new_hold_wns $worst_slew $worst_arrival [expr {$kept ? "kept" : "undone"}]]
+    set gain [expr {$new_setup_tns > $setup_tns + 0.5 || $new_hold_tns > $hold_tns + 0.5}]
+    set kept [expr {$gain && $new_setup_wns >= $setup_wns - 0.05 && $new_setup_tns >= $setup_tns - 0.5
+                    && $new_hold_wns >= min($hold_wns, $hold_target) - 0.05 && $new_hold_tns >= $hold_tns - 0.5
+                    && $worst_slew <= 58.0 && $worst_arrival <= 345.0 && $worst_offset <= 45.0}]
+    puts [format "ECO: %s buffer %s to LVT, %d registers: setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps,\
+      hold WNS %.1f to %.1f ps, TNS %.1f to %.1f ps; sink slew %.1f ps, insertion %.1f ps,\
+      port register offset %.1f ps: %s" $side $name [llength $sinks] $setup_wns $new_setup_wns $setup_tns \
+      $new_setup_tns $hold_wns $new_hold_wns $hold_tns $new_hold_tns $worst_slew $worst_arrival $worst_offset \
+      [expr {$kept ? "kept" : "undone"}]]
     if {$kept} {
-      dict set leaf_swaps $name 1
+      dict set clock_swaps $name 1
       incr count
     } else {
       swap $buffer SL
     }
   }
+  report_slack "clock round $round, $count buffers"
   if {$count == 0} break
 }
-puts "ECO: [dict size $leaf_swaps] leaf buffers to LVT"
+puts "ECO: [dict size $clock_swaps] clock buffers to LVT"
 
 # Slew: a swapped cell that drives a net over the limit goes back to its first flavour
 report_check_types -max_slew -violators -digits 1 > $reports/8_eco3_slew.rpt
