@@ -397,3 +397,73 @@ clock goes through the new ``clkbuf_eco2_1`` (18.6 ps) and 13.5 ps of its
 wire: the hold repair read that new net from estimates. The worst setup
 path captures on leaf 18 of ``clk_regs``, one of the leaves routed again
 because its wires lay over a changed cell.
+
+Third round: threshold voltages only
+------------------------------------
+
+Each cell that round 2 added or resized cost a route, and that route moved
+the clock wires that its repairs had counted on. The misses it left are
+small, so round 3 (``flow/scripts/eco_swap.tcl``, 3f5d74d and c11cadb)
+changes threshold voltages only. The three flavours share one drawing, so
+no wire, pin or router marker changes, and the timing read on round 2's
+extracted wires is the timing of the result. The stage checks that every
+cell keeps its drawing and place, and stops if one does not.
+
+A trial on the clock tree stage's database showed that OpenSTA's running
+worst slack (``sta::worst_slack``) can go stale after ``replace_cell`` and
+pin slack queries: it read -663 ps where every path kept over +100 ps.
+The stage therefore takes its figures from ``find_timing_paths``.
+
+Its run on the layout of aed695b (flow c11cadb), from the stage's log::
+
+    start slow: setup WNS -19.4 ps at 8 endpoints, hold WNS -3.6 ps at 1 endpoints
+    start fast: setup WNS 215.5 ps at 0 endpoints, hold WNS -8.1 ps at 3 endpoints
+    start typical: setup WNS 147.2 ps at 0 endpoints, hold WNS -5.9 ps at 1 endpoints
+    ECO: 25 cells to SLVT for setup, 4 swaps undone for hold
+    ECO: 3 swaps for hold, 0 undone for setup
+    ECO: 6 clock buffers to LVT
+    end slow: setup WNS -4.5 ps at 6 endpoints, hold WNS 20.6 ps at 0 endpoints
+    end fast: setup WNS 217.2 ps at 0 endpoints, hold WNS -0.1 ps at 1 endpoints
+    end typical: setup WNS 150.3 ps at 0 endpoints, hold WNS 8.1 ps at 0 endpoints
+
+- Setup: 25 cells on the failing paths went to SLVT (WNS -19.4 to -8.7
+  ps). The worst path, ``u_match.m_hit[2][2]`` into
+  ``u_match.m_hit_any[5]``, was then SLVT from end to end, and its capture
+  clock arrived 45 ps before its launch clock.
+- Hold: the launch register of the worst hold path,
+  ``u_egress.gen_entry[2].u_entry.q[74]``, and two more cells went to RVT
+  (FF -8.1 to -0.1 ps, TT -5.9 to +8.1 ps, SS -3.6 to +19.2 ps). What is
+  left is a straight wire from that register's output to the scan input
+  of ``u_egress.read_data[42]``, whose capture clock passes the split
+  buffer ``clkbuf_eco2_1``.
+- Clock buffers: the whole tree is SLVT (clock tree record). A buffer on a
+  failing path's capture clock, its leaf or one of the two above it, went
+  to LVT, the plan's flavour for the tree, where that gained setup TNS
+  without loss of setup WNS or hold, with clock slew within 58 ps, insertion
+  within 345 ps and port registers within 45 ps of their mean arrival at
+  SS. Six of 36 trials were kept: the leaves 18, 94, 112 and 121 of
+  ``clk_regs`` and the branch buffers ``clkbuf_3_6_0_clk_regs`` and
+  ``clkbuf_4_10__f_clk_regs`` (setup -8.7 to -4.5 ps).
+
+Weaknesses seen in this run and not mended:
+
+- Data swaps run before clock swaps. On sign-off's report the worst setup
+  path after the round starts at ``u_match.m_hit[3][3]``, an LVT register
+  on leaf 18, which the clock swaps delayed; the rest of that path is SLVT.
+  A second pass of data swaps after the clock swaps would reach it.
+- The launch side never ran. The stage looks for a clock pin among the
+  hold paths' start points, but OpenSTA gives a register's output pin
+  there, so no launch buffer was tried for the last hold miss. The fix is
+  to take the clock pin of the start point's cell.
+- The port registers' spread that the stage computes is not sign-off's:
+  it read up to 56 ps from the mean on leaves 105 and 107 of ``clk_regs``
+  before any swap, on a layout whose port skew passes sign-off. Its 45 ps
+  bound is therefore stricter than sign-off's on some leaves and has not
+  been compared with it.
+
+The fill stage read the same on its own extraction::
+
+    router DRC markers: 4
+    final slow: setup WNS -4.5 ps TNS -10.3 ps, hold WNS 20.6 ps TNS 0.0 ps
+    final fast: setup WNS 215.3 ps TNS 0.0 ps, hold WNS -0.1 ps TNS -0.1 ps
+    final: 0 clock pins over 58 ps at SS, worst 58.0 ps

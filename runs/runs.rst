@@ -469,3 +469,23 @@ counts the detailed router's markers.
      - 4 (router); sign-off DRC, LVS, routing pass
      - 9,494
      - ``signoff.rst``
+   * - third ECO round, threshold voltages only, on the second round's extracted wires
+     - 22e12c3, flow c11cadb
+     - swaps of 28 cells and 6 clock buffers, fill (the stage's and the fill stage's timing)
+     - -4.5 (6 endpoints)
+     - -0.010
+     - -0.1 at FF, +8.1 at TT, +20.6 at SS
+     - 
+     - 4, as round 2 (no wire changed)
+     - 
+     - ``eco.rst``
+   * - whole sign-off run of the third ECO round's layout
+     - 22e12c3, flow c11cadb
+     - GDS, sign-off OPEN (slack only), 27 checks pass
+     - -4.5 (sign-off, 6 endpoints)
+     - -0.010
+     - -0.056 at FF (1 endpoint); TT and SS met
+     - 
+     - 4 (router); sign-off DRC, LVS, routing pass
+     - 9,494
+     - ``signoff.rst``

@@ -1,6 +1,42 @@
 Whole sign-off runs
 ===================
 
+Run of c11cadb
+--------------
+
+``make signoff SIGNOFF_CORES=14`` from a clean build folder: synthesis to
+the second ECO round repeated aed695b (the first round's route ended with
+no marker, the second round's with the same four), then the third round,
+threshold voltages only (``eco.rst``), fill, GDS and views, then
+``signoff run`` with ``--record`` and the project's own checks. The
+pending list was that of aed695b, with the slack row alone.
+
+======================= ======== =============================================================
+Check                   Result   Figures and notes
+======================= ======== =============================================================
+27 checks               PASS     every check but slack, among them electrical, clocks (port
+                                 skew and clock slew), drc (44 of 216 windows), lvs, routing,
+                                 equiv, rtl, gatesim, power, ir, crossings, constrained and sdc
+slack                   OPEN     setup at SS in ``func`` -4.519 ps at 6 of 20,228 endpoints,
+                                 -10.3 ps in all, from ``u_match.m_hit[3][3]`` into
+                                 ``u_match.m_hit[7][3]``; hold at FF -0.056 ps at 1 endpoint in
+                                 both modes, from ``u_egress.gen_entry[2].u_entry.q[74]`` into
+                                 the scan input of ``u_egress.read_data[42]``; hold at TT and
+                                 SS passes
+======================= ======== =============================================================
+
+The verdict::
+
+    SIGNOFF OPEN savannah_ser (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The recorded figures (``signoff.csv``): setup -0.004519 ns, hold
+-5.6e-05 ns, cell area 9,494.1 um2, power 114.195 mW, wire length
+606,429 um. The audits took 1,891 s. The own checks all passed:
+``check-targets`` (SLVT 23.2%, 15,122 of 65,249 cells; insertion 316.7 ps
+at SS, banks 276.0 ps, over 9,696 sinks; pins and layers as specified),
+``scan-shift`` (8 chains), ``x-check`` (2,000 cycles) and ``ir-map``
+(worst 2.40% against 3.0%). The pending row now carries these figures.
+
 Run of aed695b
 --------------
 
