@@ -104,87 +104,100 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -f
   > $reports/8_eco3_hold_start.rpt
 report_slack "start"
 
-# Setup: every LVT or RVT cell on the worst path to each endpoint under the target goes to SLVT,
-# unless that leaves its own paths under the hold floor. Registers count as well; clock cells do not.
+# Data cells, in two passes: before the clock buffers' swaps and again after them, since delaying a
+# leaf moves the worst paths to those that it launches. A first run with one pass left the worst
+# setup path at sign-off starting at an LVT register on a leaf that its clock swaps had delayed.
 set swapped {}
-set undone 0
-for {set round 1} {$round <= 4} {incr round} {
-  set candidates {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max $setup_target -sort_by_slack] {
-    foreach pin [[$path_end path] pins] {
-      set sta_inst [lindex [get_cells -of_objects $pin] 0]
-      if {[lindex [flavour $sta_inst] 1] ni {L R} || [is_clock_cell $sta_inst]} continue
-      dict set candidates [get_full_name $sta_inst] $sta_inst
+proc data_swaps {} {
+  uplevel #0 {
+    # Setup: every LVT or RVT cell on the worst path to each endpoint under the target goes to SLVT,
+    # unless that leaves its own paths under the hold floor. Registers count as well; clock cells do not.
+    set undone 0
+    set setup_swaps 0
+    for {set round 1} {$round <= 4} {incr round} {
+      set candidates {}
+      foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+          -slack_max $setup_target -sort_by_slack] {
+        foreach pin [[$path_end path] pins] {
+          set sta_inst [lindex [get_cells -of_objects $pin] 0]
+          if {[lindex [flavour $sta_inst] 1] ni {L R} || [is_clock_cell $sta_inst]} continue
+          dict set candidates [get_full_name $sta_inst] $sta_inst
+        }
+      }
+      set count 0
+      dict for {name sta_inst} $candidates {
+        set old [swap $sta_inst SL]
+        if {$old eq ""} continue
+        if {[min_slack $sta_inst min] < $hold_floor} {
+          swap $sta_inst $old
+          incr undone
+          continue
+        }
+        set first [expr {[dict exists $swapped $name] ? [lindex [dict get $swapped $name] 0] : $old}]
+        dict set swapped $name [list $first SL]
+        incr count
+      }
+      incr setup_swaps $count
+      report_slack "pass $pass, setup round $round, $count cells to SLVT"
+      if {$count == 0} break
     }
-  }
-  set count 0
-  dict for {name sta_inst} $candidates {
-    set old [swap $sta_inst SL]
-    if {$old eq ""} continue
-    if {[min_slack $sta_inst min] < $hold_floor} {
-      swap $sta_inst $old
-      incr undone
-      continue
-    }
-    dict set swapped $name [list $old SL]
-    incr count
-  }
-  report_slack "setup round $round, $count cells to SLVT"
-  if {$count == 0} break
-}
-puts "ECO: [dict size $swapped] cells to SLVT for setup, $undone swaps undone for hold"
+    puts "ECO: pass $pass, $setup_swaps cells to SLVT for setup, $undone swaps undone for hold"
 
-# Hold: on the worst path to each endpoint under the target, the first SLVT or LVT cell whose own
-# paths keep 20 ps of setup goes to RVT (or an SLVT cell with 10 ps to LVT), one cell a path in each
-# round, unless that leaves its paths under the setup floor.
-set hold_swaps 0
-set undone 0
-for {set round 1} {$round <= 6} {incr round} {
-  set paths {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max $hold_target -sort_by_slack] {
-    set cells {}
-    foreach pin [[$path_end path] pins] {
-      if {[get_property $pin direction] ne "output"} continue
-      set sta_inst [lindex [get_cells -of_objects $pin] 0]
-      if {[lindex [flavour $sta_inst] 1] ni {L SL} || [is_clock_cell $sta_inst]} continue
-      lappend cells $sta_inst
-    }
-    lappend paths $cells
-  }
-  set count 0
-  foreach cells $paths {
-    foreach sta_inst $cells {
-      set vt [lindex [flavour $sta_inst] 1]
-      if {$vt ni {L SL}} continue
-      set setup [min_slack $sta_inst max]
-      if {$setup >= 20.0} {
-        set target R
-      } elseif {$vt eq "SL" && $setup >= 10.0} {
-        set target L
-      } else {
-        continue
+    # Hold: on the worst path to each endpoint under the target, the first SLVT or LVT cell whose own
+    # paths keep 20 ps of setup goes to RVT (or an SLVT cell with 10 ps to LVT), one cell a path in each
+    # round, unless that leaves its paths under the setup floor.
+    set hold_swaps 0
+    set undone 0
+    for {set round 1} {$round <= 6} {incr round} {
+      set paths {}
+      foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+          -slack_max $hold_target -sort_by_slack] {
+        set cells {}
+        foreach pin [[$path_end path] pins] {
+          if {[get_property $pin direction] ne "output"} continue
+          set sta_inst [lindex [get_cells -of_objects $pin] 0]
+          if {[lindex [flavour $sta_inst] 1] ni {L SL} || [is_clock_cell $sta_inst]} continue
+          lappend cells $sta_inst
+        }
+        lappend paths $cells
       }
-      set old [swap $sta_inst $target]
-      if {$old eq ""} continue
-      if {[min_slack $sta_inst max] < $setup_floor} {
-        swap $sta_inst $old
-        incr undone
-        continue
+      set count 0
+      foreach cells $paths {
+        foreach sta_inst $cells {
+          set vt [lindex [flavour $sta_inst] 1]
+          if {$vt ni {L SL}} continue
+          set setup [min_slack $sta_inst max]
+          if {$setup >= 20.0} {
+            set target R
+          } elseif {$vt eq "SL" && $setup >= 10.0} {
+            set target L
+          } else {
+            continue
+          }
+          set old [swap $sta_inst $target]
+          if {$old eq ""} continue
+          if {[min_slack $sta_inst max] < $setup_floor} {
+            swap $sta_inst $old
+            incr undone
+            continue
+          }
+          set name [get_full_name $sta_inst]
+          set first [expr {[dict exists $swapped $name] ? [lindex [dict get $swapped $name] 0] : $old}]
+          dict set swapped $name [list $first $target]
+          incr count
+          break
+        }
       }
-      set name [get_full_name $sta_inst]
-      set first [expr {[dict exists $swapped $name] ? [lindex [dict get $swapped $name] 0] : $old}]
-      dict set swapped $name [list $first $target]
-      incr count
-      break
+      incr hold_swaps $count
+      report_slack "pass $pass, hold round $round, $count cells"
+      if {$count == 0} break
     }
+    puts "ECO: pass $pass, $hold_swaps swaps for hold, $undone undone for setup"
   }
-  incr hold_swaps $count
-  report_slack "hold round $round, $count cells"
-  if {$count == 0} break
 }
-puts "ECO: $hold_swaps swaps for hold, $undone undone for setup"
+set pass 1
+data_swaps
+
 
 # Clock buffers to LVT
 # Where a setup path still fails, an SLVT buffer (the whole tree's flavour) on its capture clock goes
@@ -307,8 +320,9 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
       -slack_max $hold_target] {
-    set start [get_property $path_end startpoint]
-    if {[get_property $start direction] ne "input" || ![string match */CLK [get_full_name $start]]} continue
+    # OpenSTA gives the launch register's output pin as the start point
+    set start [get_pins -quiet [get_full_name [lindex [get_cells -of_objects [get_property $path_end startpoint]] 0]]/CLK]
+    if {![llength $start]} continue
     foreach buffer [clock_buffers $start] {
       dict set candidates [get_full_name $buffer] [list $buffer launch]
     }
@@ -354,6 +368,9 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$count == 0} break
 }
 puts "ECO: [dict size $clock_swaps] clock buffers to LVT"
+
+set pass 2
+data_swaps
 
 # Slew: a swapped cell that drives a net over the limit goes back to its first flavour
 report_check_types -max_slew -violators -digits 1 > $reports/8_eco3_slew.rpt
