@@ -450,11 +450,13 @@ Weaknesses seen in this run and not mended:
 - Data swaps run before clock swaps. On sign-off's report the worst setup
   path after the round starts at ``u_match.m_hit[3][3]``, an LVT register
   on leaf 18, which the clock swaps delayed; the rest of that path is SLVT.
-  A second pass of data swaps after the clock swaps would reach it.
+  A second pass of data swaps after the clock swaps would reach it
+  (mended in 9bec7d5, below).
 - The launch side never ran. The stage looks for a clock pin among the
   hold paths' start points, but OpenSTA gives a register's output pin
   there, so no launch buffer was tried for the last hold miss. The fix is
-  to take the clock pin of the start point's cell.
+  to take the clock pin of the start point's cell (mended in 9bec7d5,
+  below).
 - The port registers' spread that the stage computes is not sign-off's:
   it read up to 56 ps from the mean on leaves 105 and 107 of ``clk_regs``
   before any swap, on a layout whose port skew passes sign-off. Its 45 ps
@@ -467,3 +469,27 @@ The fill stage read the same on its own extraction::
     final slow: setup WNS -4.5 ps TNS -10.3 ps, hold WNS 20.6 ps TNS 0.0 ps
     final fast: setup WNS 215.3 ps TNS 0.0 ps, hold WNS -0.1 ps TNS -0.1 ps
     final: 0 clock pins over 58 ps at SS, worst 58.0 ps
+
+Both weaknesses mended (9bec7d5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The launch side now takes the clock pin of the start point's cell, and a
+second pass of data swaps follows the clock swaps. The first pass repeated
+c11cadb. Among the clock swaps, two launch buffers of the last hold miss's
+register went to LVT and were kept,
+``clkbuf_3_5__f_u_egress.gen_entry[2].u_entry.gen_group[1].gated_clock``
+and the ``clkbuf_0`` buffer above it (hold at FF to +2.5 ps), with the
+same six capture buffers as before; 8 of 38 trials were kept. The second
+pass took 16 more cells to SLVT and undid 3 for hold::
+
+    end slow: setup WNS -3.8 ps at 4 endpoints, hold WNS 20.6 ps at 0 endpoints
+    end fast: setup WNS 217.2 ps at 0 endpoints, hold WNS 2.5 ps at 0 endpoints
+    end typical: setup WNS 150.3 ps at 0 endpoints, hold WNS 10.0 ps at 0 endpoints
+
+The worst setup path left, ``u_match.m_hit[2][2]`` into
+``u_match.m_hit[7][3]``, is SLVT from end to end, registers included, and
+its launch clock arrives 41.8 ps after its capture clock at SS (291.5 ps on
+leaf 109 against 249.7 ps on leaf 111, before the uncertainty and the
+pessimism credit). Delaying leaf 111 gained 3.3 ps there but lost more on
+the paths that it launches, and was undone. What remains needs new cells
+or sizes, and so a route.

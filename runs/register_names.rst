@@ -33,14 +33,14 @@ only the database path changed, not committed)::
         note: not a full proof: 2 of 31419 compare points rest on 20000 random cycles
         (u_assign.st_live_buckets[1], u_flush.warp_bucket[4])
 
-======================== ============ ============
-Synthesis                22e12c3      9b150a1
-======================== ============ ============
-flops                    9,768        9,757
-cells                    57,469       57,491
-area (um2)               10,009       10,025
-rtl check                fail, 1,939 s pass, 328 s
-======================== ============ ============
+======================== ============== ==============
+Synthesis                22e12c3        9b150a1
+======================== ============== ==============
+flops                    9,768          9,757
+cells                    57,469         57,491
+area (um2)               10,009         10,025
+rtl check                fail, 1,939 s  pass, 328 s
+======================== ============== ==============
 
 The flops and area come from the synthesis reports. The routed layout of
 the new netlist has yet to pass the check in a whole run.

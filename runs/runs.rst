@@ -489,3 +489,13 @@ counts the detailed router's markers.
      - 4 (router); sign-off DRC, LVS, routing pass
      - 9,494
      - ``signoff.rst``
+   * - whole sign-off run of the third round with launch-side swaps and a second data pass
+     - 22e12c3, flow 9bec7d5
+     - third ECO round, fill, GDS, sign-off OPEN (slack only), 27 checks pass
+     - -3.8 (sign-off, 4 endpoints)
+     - -0.008
+     - +2.5 at FF (sign-off), met at every corner
+     - 
+     - 4 (router); sign-off DRC, LVS, routing pass
+     - 9,494
+     - ``signoff.rst``, ``eco.rst``

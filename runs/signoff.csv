@@ -10,11 +10,11 @@ savannah_ser,core_area_um2,19289.3
 savannah_ser,die_area_um2,19906.4
 savannah_ser,excepted_endpoints,368
 savannah_ser,exceptions,5
-savannah_ser,hold_slack_ns,-5.6e-05
+savannah_ser,hold_slack_ns,0.002524
 savannah_ser,max_delays_ns,1
 savannah_ser,period_ns,1
-savannah_ser,power_mw,114.195
-savannah_ser,setup_slack_ns,-0.004519
+savannah_ser,power_mw,114.197
+savannah_ser,setup_slack_ns,-0.003838
 savannah_ser,synth_cells,57483
 savannah_ser,timed_endpoints,41670
 savannah_ser,wire_length_um,606429

@@ -1,6 +1,37 @@
 Whole sign-off runs
 ===================
 
+Run of 9bec7d5
+--------------
+
+``make eco3`` and ``make signoff SIGNOFF_CORES=12`` on the build folder of
+the c11cadb run: only the third ECO round, fill, GDS and views ran again,
+since no earlier stage's inputs changed. The pending list was that of
+c11cadb's figures.
+
+======================= ======== =============================================================
+Check                   Result   Figures and notes
+======================= ======== =============================================================
+27 checks               PASS     every check but slack, as on c11cadb; hold now passes too
+slack                   OPEN     setup at SS in ``func`` -3.838 ps at 4 of 20,228 endpoints,
+                                 -8.4 ps in all, from ``u_match.m_hit[2][2]`` into
+                                 ``u_match.m_hit[7][3]``; 35 of 36 items pass, hold at every
+                                 corner in both modes among them
+======================= ======== =============================================================
+
+The verdict::
+
+    SIGNOFF OPEN savannah_ser (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The recorded figures (``signoff.csv``): setup -0.003838 ns, hold
++0.002524 ns, power 114.197 mW; area and wire length as on c11cadb. The
+audits took 1,970 s. ``check-targets`` passed (SLVT 23.2%, 15,136 of
+65,249 cells; insertion 316.7 ps at SS, banks 276.0 ps).
+``scan-shift`` passed on 8 chains (it noted that no chain report lay in
+the build folder, so chain lengths and parities came from the netlist
+alone, as on c11cadb), ``x-check`` passed 2,000 cycles and ``ir-map`` read
+2.40% against 3.0%.
+
 Run of c11cadb
 --------------
 

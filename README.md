@@ -24,21 +24,20 @@ reached a verdict on every check in both modes: setup at SS missed by
 limit and 19 clock pins the clock slew limit. Flow aed695b adds a second
 ECO round on the routed and extracted result of the first, which cleared
 the slew and clock slew misses (setup -19.4 ps, hold -8.1 ps). Flow
-c11cadb adds a third round that changes threshold voltages only, so that
+9bec7d5 adds a third round that changes threshold voltages only, so that
 no wire moves: SLVT on the failing setup paths, RVT on the failing hold
-paths and LVT for six clock buffers as useful skew. Its whole `make
-signoff` run, from an empty build folder, reached a verdict on every check
-in both modes: **SIGNOFF OPEN, 27 checks pass, slack open.** Setup at SS
-misses by 4.5 ps at 6 of 20,228 endpoints (-10.3 ps in all), and hold at
-FF by 0.056 ps at one endpoint; hold at TT and SS passes. DRC, LVS,
-routing, electrical, clocks, the RTL comparison, equivalence, gate-level
-simulation, power, IR drop, crossings and the constraint audits pass, as
-do the project's own checks (targets, scan shift, four-state simulation,
-IR map).
+paths and LVT for eight clock buffers as useful skew. Its whole `make
+signoff` run reached a verdict on every check in both modes: **SIGNOFF
+OPEN, 27 checks pass, slack open.** Setup at SS misses by 3.8 ps at 4 of
+20,228 endpoints (-8.4 ps in all); hold passes at every corner in both
+modes. DRC, LVS, routing, electrical, clocks, the RTL comparison,
+equivalence, gate-level simulation, power, IR drop, crossings and the
+constraint audits pass, as do the project's own checks (targets, scan
+shift, four-state simulation, IR map).
 
 The figures below come from the runs named in the last column, on the
 commit given there, and `runs/` keeps a record of each. The picture is the
-routed layout of c11cadb (M2 to M7, with the supply straps on M5 to M7).
+routed layout of 9bec7d5 (M2 to M7, with the supply straps on M5 to M7).
 Figures that rest on the bank macros' typical-only timing view or on the
 specification's 4 mW a bank are estimates.
 
@@ -54,16 +53,16 @@ specification's 4 mW a bank are estimates.
 | cells | about 50,000 (limit 100,000) | 57,491 at synthesis (9b150a1); 65,085 in the routed design without fill and taps | synthesis report; `scripts/check_targets.tcl` on 7a7bf3c |
 | outline | 1.5:1 at 52% starting utilisation | 170.10 x 113.40 um core, 52.1% | `scripts/check_floorplan.tcl` in CI (c745fa4) |
 | pins | ingress west, egress east, AHB, clocks and scan south, M4 to M6 | all 1,356 as specified | same, and `scripts/check_targets.tcl` on the routed design |
-| SLVT share | at most 35% of cells | 23.2% (15,122 of 65,249 cells) in the routed design | `scripts/check_targets.tcl` on c11cadb |
-| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | -4.5 ps at 6 of 20,228 endpoints (-10.3 ps in all); **not met** | whole sign-off run on c11cadb, `runs/signoff.rst` |
+| SLVT share | at most 35% of cells | 23.2% (15,136 of 65,249 cells) in the routed design | `scripts/check_targets.tcl` on 9bec7d5 |
+| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | -3.8 ps at 4 of 20,228 endpoints (-8.4 ps in all); **not met** | whole sign-off run on 9bec7d5, `runs/signoff.rst` |
 | fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +760.8 ps | whole sign-off run on 7a7bf3c, `timing/func/SS/setup.rpt` |
-| hold, FF | 10 ps uncertainty | -0.056 ps at FF at 1 endpoint in both modes; met at TT and SS; **not met** | whole sign-off run on c11cadb |
-| core insertion delay | at most 350 ps at SS, every sink | 316.7 ps on extracted wires, banks 276.0 ps | `scripts/check_targets.tcl` on c11cadb |
-| static IR drop | 2.4% at workload power (3% at 1.25 times) | 2.40% at 1.25 times the workload (estimate: banks at 4 mW) | sign-off `ir` and `scripts/ir_map.py` on c11cadb |
-| slew, capacitance, fanout | the kit's limits | met, clock slew included (60 ps at TT) | whole sign-off run on c11cadb (`electrical`, `clocks`) |
-| power under the workload | (feeds the drop) | 114.2 mW, estimate with the banks at 4 mW | sign-off `power` on c11cadb |
+| hold, FF | 10 ps uncertainty | met at FF, TT and SS in both modes | whole sign-off run on 9bec7d5 |
+| core insertion delay | at most 350 ps at SS, every sink | 316.7 ps on extracted wires, banks 276.0 ps | `scripts/check_targets.tcl` on 9bec7d5 |
+| static IR drop | 2.4% at workload power (3% at 1.25 times) | 2.40% at 1.25 times the workload (estimate: banks at 4 mW) | sign-off `ir` and `scripts/ir_map.py` on 9bec7d5 |
+| slew, capacitance, fanout | the kit's limits | met, clock slew included (60 ps at TT) | whole sign-off run on 9bec7d5 (`electrical`, `clocks`) |
+| power under the workload | (feeds the drop) | 114.2 mW, estimate with the banks at 4 mW | sign-off `power` on 9bec7d5 |
 | signal layers | M1 to M7; M8 and M9 supply only | no signal above M7 | `scripts/check_targets.tcl` and sign-off `routing` on 7a7bf3c |
-| routing, DRC, LVS | no overflow, no DRC, clean LVS | sign-off's routing, DRC and LVS pass; the second ECO round's route leaves four router markers (What is open) | whole sign-off run on c11cadb, `runs/eco.rst` |
+| routing, DRC, LVS | no overflow, no DRC, clean LVS | sign-off's routing, DRC and LVS pass; the second ECO round's route leaves four router markers (What is open) | whole sign-off run on 9bec7d5, `runs/eco.rst` |
 | equivalence | final netlist equal to the RTL | final netlist equal to the synthesised one and to the RTL (2 of 31,419 compare points on 20,000 random cycles) | whole sign-off run on 7a7bf3c (`equiv`, `rtl`) |
 | gate-level simulation | the bench on both netlists | passes on the synthesised and final netlists; scan shift through all eight chains passes on the final netlist | sign-off `gatesim`, `scripts/scan_shift_sim` on 7a7bf3c |
 | port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` on the stitched placement, in CI (c745fa4) |
@@ -71,25 +70,18 @@ specification's 4 mW a bank are estimates.
 
 ## What is open
 
-- Slack, on the whole sign-off run of c11cadb: setup at SS -4.5 ps at 6
-  of 20,228 endpoints (-10.3 ps in all), from `u_match.m_hit[3][3]` into
-  `u_match.m_hit[7][3]`, and hold at FF -0.056 ps at one endpoint in both
-  modes, the straight wire from `u_egress.gen_entry[2].u_entry.q[74]` to
-  the scan input of `u_egress.read_data[42]`, whose capture clock passes
-  the second round's split buffer `clkbuf_eco2_1`. The third round swaps
-  data cells before clock buffers, and its delay of leaf 18 of `clk_regs`
-  made the worst setup path one launched from that leaf, whose launch
-  register `u_match.m_hit[3][3]` is still LVT (the rest of the path is
-  SLVT, on sign-off's report): a second pass of data swaps after the clock
-  swaps is the next step. The hold path's launch register is RVT already
+- Setup at SS, on the whole sign-off run of 9bec7d5: -3.8 ps at 4 of
+  20,228 endpoints (-8.4 ps in all), from `u_match.m_hit[2][2]` into
+  `u_match.m_hit[7][3]`. The path is SLVT from end to end, registers
+  included, and is launched 41.8 ps after its capture at SS (leaf 109 of
+  `clk_regs` against leaf 111). Threshold voltages are used up there:
+  delaying leaf 111 gained 3.3 ps on it and lost more on the paths that it
+  launches. What remains needs sizes or buffers, and so a route
   (`runs/eco.rst`).
-- The third round's launch-side clock swaps never ran: they look for a
-  clock pin among the hold paths' start points, and OpenSTA gives the
-  register's output pin there. Taking the clock pin of the start point's
-  cell would let the launch leaf of the last hold miss go to LVT. Its
-  bound on the port registers' spread (45 ps from their mean at SS) is not
-  sign-off's measure: it read up to 56 ps on leaves whose port skew passes
-  sign-off, so it may refuse swaps that sign-off would accept.
+- The third round bounds the port registers' spread at 45 ps from their
+  mean at SS, which is not sign-off's measure: it read up to 56 ps on
+  leaves whose port skew passes sign-off, so it may refuse swaps that
+  sign-off would accept.
 - The second round's route leaves four router markers that two reroutes of
   their nets did not clear: three M4 end-of-line keep-outs at the B1 and B2
   pins of one OA222 cell, `_097602_`, and an M6 short between
@@ -98,8 +90,10 @@ specification's 4 mW a bank are estimates.
   DRC (on 44 of 216 windows), LVS and routing checks pass on that layout
   all the same. Moving that cell, and keeping split buffers off the banks'
   edges, have not been tried.
-- Earlier figures, for comparison: the second round (aed695b) left setup
-  -19.4 ps at 8 endpoints and hold -8.1 ps at FF; on d2b8132 setup missed by
+- Earlier figures, for comparison: the third round's first version
+  (c11cadb) left setup -4.5 ps at 6 endpoints and hold -0.056 ps at FF;
+  the second round (aed695b) left setup -19.4 ps at 8 endpoints and hold
+  -8.1 ps at FF; on d2b8132 setup missed by
   24.5 ps at 163 endpoints, worst on the flush controller's `full_q`
   registers, with the ECO's own timer 27 ps optimistic against the routed
   result; hold missed by 13.2 ps at FF, and 19 clock pins on the leaf that
