@@ -27,7 +27,8 @@ the slew and clock slew misses (setup -19.4 ps, hold -8.1 ps). Flow
 9bec7d5 adds a third round that changes threshold voltages only, so that
 no wire moves: SLVT on the failing setup paths, RVT on the failing hold
 paths and LVT for eight clock buffers as useful skew. Its whole `make
-signoff` run reached a verdict on every check in both modes: **SIGNOFF
+signoff` run (the stages before the third round as built from an empty
+build folder for the run of c11cadb, `runs/signoff.rst`) reached a verdict on every check in both modes: **SIGNOFF
 OPEN, 27 checks pass, slack open.** Setup at SS misses by 3.8 ps at 4 of
 20,228 endpoints (-8.4 ps in all); hold passes at every corner in both
 modes. DRC, LVS, routing, electrical, clocks, the RTL comparison,
