@@ -86,3 +86,9 @@ max = 16
 [[goal]]
 figure = "macro_area_um2"
 min = 2247.0
+
+# Outline frozen with the RTL: a 1.5:1 core of 170.10 um by 113.40 um at 52% starting utilisation,
+# with a 1.08 um margin, gives a die of 172.26 um by 115.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 19907.0
