@@ -176,6 +176,43 @@ while {$found} {
 }
 puts "removed $removed ties and repeaters without loads"
 
+# Port buffers of the scan inputs
+# The RTL leaves the scan inputs unread, so placement's buffer_ports gives them no buffer, and each
+# now meets the first flop of its chain directly. Every input that meets a cell other than a buffer
+# gets a buffer of its own at the core's edge beside the port, as placement gave the other inputs.
+# The clock inputs are left to the tree.
+set dbu [$block getDbUnitsPerMicron]
+set port_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+set core [$block getCoreArea]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[dict exists $clock_ports [$port getName]]} continue
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} continue
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set label [string map {[ _ ] {}} [$port getName]]
+  insert_buffer -buffer_cell $port_cell -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name ${label}_port_buffer -net_name ${label}_buffered
+  puts "[$port getName]: port buffer at ([format %.1f $x], [format %.1f $y])"
+  incr port_buffers
+}
+puts "$port_buffers port buffers"
+
 # The chains add a load to every QN
 estimate_parasitics -placement
 repair_design
