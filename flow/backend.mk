@@ -10,7 +10,7 @@ $(FLOW_BUILD)/5_stitch.odb: $(FLOW_BUILD)/inputs/stitch.sha256
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_stitch.log flow/scripts/stitch.tcl
 
 # Clock tree and repair at both corners
-$(eval $(call flow_stamp,cts,$(FLOW_BUILD)/5_stitch.odb flow/scripts/cts.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/5_stitch.odb))
+$(eval $(call flow_stamp,cts,$(FLOW_BUILD)/5_stitch.odb flow/scripts/cts.tcl flow/scripts/port_registers.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/5_stitch.odb))
 cts: $(FLOW_BUILD)/6_cts.odb
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/inputs/cts.sha256
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_cts.log flow/scripts/cts.tcl
@@ -25,7 +25,7 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/inputs/route.sha256
 
 # Timing ECO on the routed database: threshold voltages, then buffers and sizes for setup, slew,
 # hold, port buffers and clock leaves, placed among the routed cells
-$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/7_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/7_route.odb))
+$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/7_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/port_registers.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/7_route.odb))
 $(FLOW_BUILD)/8_eco_placed.odb: $(FLOW_BUILD)/inputs/eco.sha256
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_extract.log flow/scripts/extract.tcl
 	$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco.log \
@@ -40,7 +40,7 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/inputs/eco_route.sha256
 
 # Second ECO round on the first round's routed result, with its wires extracted: what the first
 # round's estimates met and its routed wires missed
-$(eval $(call flow_stamp,eco2,$(FLOW_BUILD)/8_eco.odb flow/scripts/extract.tcl flow/scripts/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco.odb))
+$(eval $(call flow_stamp,eco2,$(FLOW_BUILD)/8_eco.odb flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/port_registers.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco.odb))
 $(FLOW_BUILD)/8_eco2_placed.odb: $(FLOW_BUILD)/inputs/eco2.sha256
 	ECO_ROUND=2 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_extract2.log flow/scripts/extract.tcl
 	ECO_ROUND=2 $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco2.log \
@@ -54,14 +54,14 @@ $(FLOW_BUILD)/8_eco2.odb: $(FLOW_BUILD)/inputs/eco2_route.sha256
 
 # Third round, threshold voltages only, on the second round's routed result with its wires extracted:
 # no cell changes its drawing, so no wire changes
-$(eval $(call flow_stamp,eco3,$(FLOW_BUILD)/8_eco2.odb flow/scripts/extract.tcl flow/scripts/eco_swap.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco2.odb))
+$(eval $(call flow_stamp,eco3,$(FLOW_BUILD)/8_eco2.odb flow/scripts/extract.tcl flow/scripts/eco_swap.tcl flow/scripts/port_registers.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco2.odb))
 eco3: $(FLOW_BUILD)/8_eco3.odb
 $(FLOW_BUILD)/8_eco3.odb: $(FLOW_BUILD)/inputs/eco3.sha256
 	ECO_ROUND=3 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_extract3.log flow/scripts/extract.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_eco3.log flow/scripts/eco_swap.tcl
 
 # Fill, database, DEF, netlist, GDS and picture
-$(eval $(call flow_stamp,finish,$(FLOW_BUILD)/8_eco3.odb flow/scripts/finish.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco3.odb))
+$(eval $(call flow_stamp,finish,$(FLOW_BUILD)/8_eco3.odb flow/scripts/finish.tcl flow/scripts/layout_picture.py $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco3.odb))
 finish: $(FLOW_BUILD)/final.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/inputs/finish.sha256
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/9_finish.log flow/scripts/finish.tcl

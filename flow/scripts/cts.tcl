@@ -192,6 +192,114 @@ foreach bank $banks {
 }
 detailed_placement
 
+# Loop buses on one branch
+# The tree clusters sinks by place alone, so a few registers of a bus can fall on leaves of another
+# branch than the rest. Where the bus feeds itself, as the match stage's hit vector does, a path
+# between such a register and the rest pays the 5% derate on both branches below the buffer where
+# they part. On the whole sign-off run of 9bec7d5 the worst setup path ran from u_match.m_hit[2][2]
+# on leaf 109 (below clkbuf_4_14__f) to u_match.m_hit[7][3] on leaf 111 (below clkbuf_4_12__f, where
+# 118 of the 128 hit registers lie) and missed by 3.8 ps, of which 16.4 ps was clock skew after
+# pessimism removal. In each bus of 16 registers or more (the RTL name without its indices) whose
+# registers on ungated leaves lie 80% or more below one buffer two levels above the leaves, every
+# other register with a path to or from the bus moves to the nearest leaf below that buffer, if one
+# lies within 20 um. A move stands only where the worst setup slack at SS into and out of the
+# register gains a picosecond or more: taken without that test, two wptr_q registers of the assign
+# stage moved to a later leaf and their paths into lane_record lost 3.4 ns of TNS at global route.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc register_slack {name} {
+  set slack 1e9
+  foreach pin {D QN} {
+    set slack [expr {min($slack, [get_property [get_pins $name/$pin] slack_max])}]
+  }
+  return $slack
+}
+proc bus_name {name} {
+  regsub {\$.*$} $name {} name
+  regsub -all {\\?\[[0-9]+\\?\]} $name {} name
+  return $name
+}
+set leaf_parents {}
+foreach leaf $leaves {
+  lassign $leaf driver leaf_x leaf_y
+  set above [[[$driver findITerm A] getNet] getFirstOutput]
+  if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} continue
+  dict set leaf_parents [[[$driver findITerm Y] getNet] getName] \
+    [list [[$above getInst] getName] $leaf_x $leaf_y [[$driver findITerm Y] getNet]]
+}
+set buses {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || ![dict exists $leaf_parents [$net getName]]} continue
+  dict lappend buses [bus_name [$inst getName]] [list $inst [lindex [dict get $leaf_parents [$net getName]] 0]]
+}
+set moved 0
+dict for {bus members} $buses {
+  if {[llength $members] < 16} continue
+  set counts {}
+  foreach member $members {
+    dict incr counts [lindex $member 1]
+  }
+  set parent [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set share [dict get $counts $parent]
+  if {$share < 0.8 * [llength $members] || $share == [llength $members]} continue
+  set targets {}
+  dict for {name entry} $leaf_parents {
+    if {[lindex $entry 0] eq $parent} {
+      lappend targets $entry
+    }
+  }
+  foreach member $members {
+    lassign $member inst member_parent
+    if {$member_parent eq $parent} continue
+    set name [$inst getName]
+    set related [concat [get_fanin -to [get_pins $name/D] -startpoints_only -only_cells -flat] \
+      [get_fanout -from [get_pins $name/QN] -endpoints_only -only_cells -flat]]
+    set loop 0
+    foreach cell $related {
+      if {[get_full_name $cell] ne [get_full_name [get_cells $name]] && [bus_name [get_full_name $cell]] eq $bus} {
+        set loop 1
+        break
+      }
+    }
+    if {!$loop} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set distance 0
+    foreach target $targets {
+      lassign $target target_parent leaf_x leaf_y leaf_net
+      set along [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $along < $distance} {
+        set nearest $leaf_net
+        set distance $along
+      }
+    }
+    if {$nearest eq "" || $distance > 20 * $dbu} continue
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set before [register_slack $name]
+    $clock_pin disconnect
+    $clock_pin connect $nearest
+    estimate_parasitics -placement
+    set after [register_slack $name]
+    set kept [expr {$after >= $before + 1.0}]
+    puts [format "%s: from %s to %s below %s, %.1f um from its buffer, setup %.1f to %.1f ps: %s" $name \
+      [$old_net getName] [$nearest getName] $parent [expr {double($distance) / $dbu}] $before $after \
+      [expr {$kept ? "moved" : "left"}]]
+    if {$kept} {
+      incr moved
+    } else {
+      $clock_pin disconnect
+      $clock_pin connect $old_net
+      estimate_parasitics -placement
+    }
+  }
+}
+puts "$moved registers moved to the branch of their bus"
+
 # Scan chains in clock-leaf order
 # Stitched by location, a chain crosses from one leaf net to another at nearly every flop, and each
 # crossing meets the skew between leaves with only a QN to SI wire. Each chain keeps its flops, which
@@ -317,6 +425,53 @@ foreach name {M5 M6 M7} {
 }
 create_ndr -name clock_spaced -width $widths -spacing $spacings
 assign_ndr -ndr clock_spaced -all_clocks
+
+# Port registers held to the mean
+# Sign-off holds every register on a port path within 50 ps of the mean clock arrival of all the
+# clock's registers, at every corner (port_registers.tcl). The counters behind their own clock
+# gates come out of the tree up to 64 ps early at SS (the first ECO round of 9bec7d5 found twelve
+# such leaves on the routed design), so each port register more than 35 ps early at SS moves behind
+# two buffers of its own on its leaf, which add about 35 ps. Done here, before timing repair, so that
+# setup and hold are repaired against the clock that these registers will have. It comes before the
+# constraints are read on the built tree, whose input delays name a register's clock pin as their
+# reference: with the leaves changed under them, hold repair crashed in OpenSTA's path pessimism
+# removal (signal 11 in ArrivalVisitor::pruneCrprArrivals).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] port_registers.tcl]
+set registers [port_registers]
+set means [clock_means]
+set early_leaves {}
+dict for {name flag} $registers {
+  set clock_pin [get_pins $name/CLK]
+  dict for {clock corners} [pin_arrivals $clock_pin] {
+    if {[dict exists $corners slow] && [dict exists $means $clock slow]
+        && [dict get $corners slow] < [dict get $means $clock slow] - 35.0} {
+      dict lappend early_leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+  }
+}
+set port_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+set delayed 0
+dict for {leaf pins} $early_leaves {
+  insert_buffer -buffer_cell $port_cell -net [get_nets $leaf] -load_pins $pins \
+    -buffer_name clkbuf_port_$delayed -net_name clknet_port_$delayed
+  set branch [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  $branch setSigType CLOCK
+  insert_buffer -buffer_cell $port_cell -net [get_nets [$branch getName]] \
+    -buffer_name clkbuf_port_late_$delayed -net_name clknet_port_late_$delayed
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  puts "$leaf: [llength $pins] port registers behind two buffers"
+  incr delayed
+}
+set means [clock_means]
+set clock_pins {}
+dict for {name flag} $registers {
+  lappend clock_pins [get_pins $name/CLK]
+}
+lassign [worst_port_offset $clock_pins $registers $means] offset pin corner
+puts [format "%d of %d port registers' leaves delayed; worst port register %.1f ps from the mean (%s at %s)" \
+  $delayed [dict size $registers] $offset $pin $corner]
 
 # Constraints on the built tree
 # Port budgets count from the mean clock arrival at our registers, which exists only now.

@@ -203,78 +203,11 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 foreach {layer adjustment} {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
-# Registers on port paths
-# The scan ports are left out, since the scan enable reaches every flop and sign-off counts port
-# registers in the functional mode.
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![string match scan_* [get_full_name $port]]} {
-    lappend inputs $port
-  }
-}
-set outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_* [get_full_name $port]]} {
-    lappend outputs $port
-  }
-}
-proc is_register {inst} {
-  expr {[$inst findITerm CLK] ne "NULL" && ([$inst findITerm QN] ne "NULL" || [$inst findITerm Q] ne "NULL")}
-}
-set port_registers {}
-set seen {}
-set queue {}
-foreach port $inputs {
-  lappend queue [[$block findBTerm [get_full_name $port]] getNet]
-}
-while {[llength $queue]} {
-  set net [lindex $queue end]
-  set queue [lrange $queue 0 end-1]
-  if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-  dict set seen [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    if {[is_register $inst]} {
-      dict set port_registers [$inst getName] $inst
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal]} {
-        lappend queue [$output getNet]
-      }
-    }
-  }
-}
-set seen {}
-set queue {}
-foreach port $outputs {
-  lappend queue [[$block findBTerm [get_full_name $port]] getNet]
-}
-while {[llength $queue]} {
-  set net [lindex $queue end]
-  set queue [lrange $queue 0 end-1]
-  if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-  dict set seen [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    if {[is_register $inst]} {
-      dict set port_registers [$inst getName] $inst
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} {
-        lappend queue [$input getNet]
-      }
-    }
-  }
-}
+# Registers on port paths, as sign-off counts them (port_registers.tcl)
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_registers [port_registers]
 puts "ECO: [dict size $port_registers] registers on port paths"
 
 # Useful skew
@@ -320,29 +253,18 @@ for {set round 1} {$round <= 2 && $eco_round == 1} {incr round} {
 puts "ECO: $skewed skew buffers"
 
 # Port registers held to the mean
-# Sign-off holds every register on a port path within 50 ps of their mean clock arrival. The
-# counters behind their own clock gates arrive up to 64 ps early at SS, so each port register more
-# than 35 ps early moves behind two buffers of its own on its leaf, which add about 35 ps. ECO
+# Sign-off holds every register on a port path within 50 ps of the mean clock arrival of all the
+# clock's registers, at every corner (port_registers.tcl). The clock tree stage delays the port
+# registers that its tree leaves more than 35 ps early; each that the routed wires leave more than
+# 35 ps early at SS moves behind two buffers of its own on its leaf, which add about 35 ps. ECO
 # round 2 leaves this out.
-set arrivals {}
-dict for {name inst} [expr {$eco_round == 1 ? $port_registers : {}}] {
-  set clock_pin [get_pins -quiet $name/CLK]
-  if {[llength $clock_pin]} {
-    set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
-    dict lappend arrivals $clock [list $clock_pin [get_property $clock_pin arrival_max_rise]]
-  }
-}
+set means [clock_means]
 set early_leaves {}
-dict for {clock entries} $arrivals {
-  set total 0.0
-  foreach entry $entries {
-    set total [expr {$total + [lindex $entry 1]}]
-  }
-  set mean [expr {$total / [llength $entries]}]
-  puts [format "ECO: %d port registers on %s, mean clock arrival %.1f ps at SS" [llength $entries] $clock $mean]
-  foreach entry $entries {
-    lassign $entry clock_pin arrival
-    if {$arrival < $mean - 35.0} {
+dict for {name flag} [expr {$eco_round == 1 ? $port_registers : {}}] {
+  set clock_pin [get_pins $name/CLK]
+  dict for {clock corners} [pin_arrivals $clock_pin] {
+    if {[dict exists $corners slow] && [dict exists $means $clock slow]
+        && [dict get $corners slow] < [dict get $means $clock slow] - 35.0} {
       dict lappend early_leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
     }
   }
@@ -359,16 +281,12 @@ dict for {leaf pins} $early_leaves {
   puts "$leaf: [llength $pins] port registers behind two buffers"
   incr delayed
 }
-dict for {clock entries} $arrivals {
-  set latest 0.0
-  set earliest 1e9
-  foreach entry $entries {
-    set arrival [get_property [lindex $entry 0] arrival_max_rise]
-    set latest [expr {max($latest, $arrival)}]
-    set earliest [expr {min($earliest, $arrival)}]
-  }
-  puts [format "ECO: port registers on %s now from %.1f to %.1f ps" $clock $earliest $latest]
+set clock_pins {}
+dict for {name flag} $port_registers {
+  lappend clock_pins [get_pins $name/CLK]
 }
+lassign [worst_port_offset $clock_pins $port_registers [clock_means]] offset pin corner
+puts [format "ECO: worst port register %.1f ps from the mean (%s at %s)" $offset $pin $corner]
 puts "ECO: $delayed leaves delayed"
 report_slack "port registers"
 
@@ -383,6 +301,12 @@ proc split_clock_leaves {} {
   uplevel #0 {
     set clock_slew_limit 58.0
     set split_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+    set banks {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend banks $inst
+      }
+    }
     set slow_leaves {}
     foreach pin [get_pins -hierarchical */CLK] {
       if {[get_property $pin slew_max_rise] > $clock_slew_limit || [get_property $pin slew_max_fall] > $clock_slew_limit} {
@@ -414,8 +338,33 @@ proc split_clock_leaves {} {
       }
       if {![llength $distant]} continue
       set box [[$driver getInst] getBBox]
-      set middle_x [expr {($x / [llength $distant] + ([$box xMin] + [$box xMax]) / 2) / 2}]
-      set middle_y [expr {($y / [llength $distant] + ([$box yMin] + [$box yMax]) / 2) / 2}]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set sinks_x [expr {$x / [llength $distant]}]
+      set sinks_y [expr {$y / [llength $distant]}]
+      # Halfway along the wire, or as near to halfway towards the leaf buffer as keeps it 3 um off
+      # every bank: round 2 of 9bec7d5 put one 3 um from u_bank_5, and its leaf's wire over the
+      # bank ended in a short on M6 that the router left.
+      set keep [expr {round(3.0 * $dbu)}]
+      set middle_x $driver_x
+      set middle_y $driver_y
+      for {set step 10} {$step >= 0} {incr step -1} {
+        set at_x [expr {$driver_x + ($sinks_x - $driver_x) * $step / 20}]
+        set at_y [expr {$driver_y + ($sinks_y - $driver_y) * $step / 20}]
+        set clear 1
+        foreach bank $banks {
+          set bank_box [$bank getBBox]
+          if {$at_x > [$bank_box xMin] - $keep && $at_x < [$bank_box xMax] + $keep
+              && $at_y > [$bank_box yMin] - $keep && $at_y < [$bank_box yMax] + $keep} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          set middle_x $at_x
+          set middle_y $at_y
+          break
+        }
+      }
       set buffer [odb::dbInst_create $block $split_buffer clkbuf_${eco_name}_$split]
       set branch [odb::dbNet_create $block clknet_${eco_name}_$split]
       $branch setSigType CLOCK
@@ -459,32 +408,23 @@ if {$eco_round == 1} {
 report_slack "after setup repair"
 
 # Port buffers
-# Stitching joins each scan input straight to the first flop of its chain, and the clock tree
-# stage's hold repair put a buffer behind all but one. Every input that still meets a cell other
-# than a buffer gets a buffer of its own at the core's edge beside the port.
-set port_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
-set core [$block getCoreArea]
-set port_buffers 0
+# Placement and stitching give every digital input its buffer; an input that still meets a cell
+# other than a buffer here stops the round, since a port buffer belongs to the stage that owns the
+# ports.
+set direct_ports {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set direct 0
   foreach iterm [$net getITerms] {
     if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set direct 1
+      lappend direct_ports [$port getName]
+      break
     }
   }
-  if {!$direct} continue
-  set box [$port getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-  set label [string map {[ _ ] {}} [$port getName]]
-  insert_buffer -buffer_cell $port_cell -net [get_nets [$net getName]] -location [list $x $y] \
-    -buffer_name ${label}_port_buffer -net_name ${label}_buffered
-  puts "[$port getName]: port buffer at ([format %.1f $x], [format %.1f $y])"
-  incr port_buffers
 }
-puts "ECO: $port_buffers port buffers"
+if {[llength $direct_ports]} {
+  error "inputs without a port buffer: $direct_ports"
+}
 
 # Hold repair
 repair_timing -hold -hold_margin 5 -max_iterations 500 -verbose
@@ -543,7 +483,6 @@ foreach name [dict keys $rewired] {
     puts "ECO: $name with $pins pins to route again"
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_stage}_congestion.rpt
 
 # Guides of the changed nets only
 # The database keeps the route stage's guides for every net, and the router routes again every net

@@ -207,8 +207,8 @@ data_swaps
 # if it gains setup TNS at SS or hold TNS, loses neither setup WNS at SS nor hold WNS below the lower
 # of its old figure and the target, and every register below the buffer keeps its clock slew within
 # 58 ps at SS (as in eco.tcl), its insertion delay within 345 ps at SS against the specification's
-# 350 ps, and, for a register on a port path, its clock arrival at SS within 45 ps of the port
-# registers' mean on its clock, against sign-off's 50 ps.
+# 350 ps, and, for a register on a port path, its clock arrival within sign-off's 50 ps of the
+# mean clock arrival of all registers on its clock, at every corner, as sign-off measures both.
 set leaf_slack 0.0
 proc timing_figures {} {
   global leaf_slack hold_target
@@ -270,41 +270,11 @@ proc clock_buffers {clock_pin} {
   return $buffers
 }
 
-# Registers on port paths, and their mean clock arrival at SS on each clock. The scan ports are left
-# out, as in eco.tcl.
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![string match scan_* [get_full_name $port]]} {
-    lappend inputs $port
-  }
-}
-set outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_* [get_full_name $port]]} {
-    lappend outputs $port
-  }
-}
-set port_registers {}
-foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
-    [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
-  dict set port_registers [get_full_name $cell] 1
-}
-set port_sum {}
-set port_count {}
-dict for {name flag} $port_registers {
-  set clock_pin [get_pins -quiet $name/CLK]
-  if {![llength $clock_pin]} continue
-  set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
-  dict incr port_count $clock
-  dict set port_sum $clock [expr {([dict exists $port_sum $clock] ? [dict get $port_sum $clock] : 0.0) \
-    + [get_property $clock_pin arrival_max_rise]}]
-}
-set port_mean {}
-dict for {clock count} $port_count {
-  dict set port_mean $clock [expr {[dict get $port_sum $clock] / $count}]
-  puts [format "ECO: %d port registers on %s, mean clock arrival %.1f ps at SS" $count $clock \
-    [dict get $port_mean $clock]]
-}
+# Registers on port paths and the mean clock arrival of all registers at each corner, as sign-off
+# measures them (port_registers.tcl)
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_registers [port_registers]
+puts "ECO: [dict size $port_registers] registers on port paths"
 
 set clock_swaps {}
 for {set round 1} {$round <= 3} {incr round} {
@@ -328,6 +298,9 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   set count 0
+  # The mean over some 9,800 registers moves by well under a picosecond with one buffer, so it is
+  # read once a round
+  set means [clock_means]
   dict for {name entry} $candidates {
     lassign $entry buffer side
     if {[lindex [flavour $buffer] 1] ne "SL"} continue
@@ -336,22 +309,17 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign [timing_figures] new_setup_wns new_setup_tns new_hold_wns new_hold_tns
     set worst_slew 0.0
     set worst_arrival 0.0
-    set worst_offset 0.0
     set sinks [clock_sinks $buffer]
     foreach pin $sinks {
       set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       set arrival [get_property $pin arrival_max_rise]
       set worst_arrival [expr {max($worst_arrival, $arrival)}]
-      set register [get_full_name [lindex [get_cells -of_objects $pin] 0]]
-      if {[dict exists $port_registers $register]} {
-        set clock [get_full_name [lindex [get_property $pin clocks] 0]]
-        set worst_offset [expr {max($worst_offset, abs($arrival - [dict get $port_mean $clock]))}]
-      }
     }
+    set worst_offset [lindex [worst_port_offset $sinks $port_registers $means] 0]
     set gain [expr {$new_setup_tns > $setup_tns + 0.5 || $new_hold_tns > $hold_tns + 0.5}]
     set kept [expr {$gain && $new_setup_wns >= $setup_wns - 0.05 && $new_setup_tns >= $setup_tns - 0.5
                     && $new_hold_wns >= min($hold_wns, $hold_target) - 0.05 && $new_hold_tns >= $hold_tns - 0.5
-                    && $worst_slew <= 58.0 && $worst_arrival <= 345.0 && $worst_offset <= 45.0}]
+                    && $worst_slew <= 58.0 && $worst_arrival <= 345.0 && $worst_offset <= $port_skew_limit}]
     puts [format "ECO: %s buffer %s to LVT, %d registers: setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps,\
       hold WNS %.1f to %.1f ps, TNS %.1f to %.1f ps; sink slew %.1f ps, insertion %.1f ps,\
       port register offset %.1f ps: %s" $side $name [llength $sinks] $setup_wns $new_setup_wns $setup_tns \

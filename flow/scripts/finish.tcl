@@ -52,31 +52,7 @@ exec env GDS_ALLOW_EMPTY=fake.* klayout -zz -rd design_name=$::env(DESIGN_NAME) 
   -rd layer_map= -r $flow_home/util/def2stream.py >@ stdout 2>@ stderr
 
 # Layout picture
-# Routing layers M2 to M7 in solid colours, without the supply straps above them.
-set picture {
-import sys
-import klayout.lay as lay
-gds, png = sys.argv[1:3]
-view = lay.LayoutView()
-view.load_layout(gds, True)
-view.max_hier()
-for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("text-visible", "false"),
-                   ("ghost-cells-visible", "false")):
-    view.set_config(key, value)
-colours = {20: 0x1f77b4, 30: 0x2ca02c, 40: 0xd62728, 50: 0x9467bd, 60: 0xff7f0e, 70: 0x17becf}
-layers = view.begin_layers()
-while not layers.at_end():
-    node = layers.current()
-    node.visible = node.source_layer in colours and node.source_datatype == 0
-    if node.visible:
-        node.fill_color = colours[node.source_layer]
-        node.frame_color = colours[node.source_layer]
-        node.dither_pattern = 0
-    layers.next()
-view.zoom_fit()
-view.save_image(png, 720, 480)
-}
-exec $::env(PYTHON_EXE) - $build/final.gds $build/final.png << $picture
+exec $::env(PYTHON_EXE) [file join [file dirname [info script]] layout_picture.py] $build/final.gds $build/final.png
 
 # Timing on extracted wires, functional mode
 set ::clock_tree_built 1
