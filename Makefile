@@ -5,11 +5,12 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/savannah_ser.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: help test ci-function ci-flow ci-early ci-floorplan model-test signoff views clean
+.PHONY: help test ci-function ci-flow ci-early ci-floorplan model-test signoff record views clean
 
 help:
 	@echo "make test      CI: sign-off function checks, model tests, flow through placement, early sign-off"
 	@echo "make signoff   every stage to GDS, the full sign-off run and the project's own checks"
+	@echo "make record    a sign-off run that writes its figures to runs/signoff.csv (RECORD_ONLY=checks)"
 	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make check-cases  the own checks on their bad inputs, where each must fail"
@@ -35,11 +36,19 @@ ci-early: stitch
 SIGNOFF_OUT := build/signoff/savannah_ser
 signoff: finish views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	for check in check-targets scan-shift x-check ir-map; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# New figures for runs/signoff.csv, after a change that moves them, committed with that run's
+# record. The whole run compares against the committed file; RECORD_ONLY=check,check renews only
+# those checks' figures.
+RECORD_OUT := build/signoff-record/savannah_ser
+record: finish views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(RECORD_OUT) --record \
+		$(if $(RECORD_ONLY),--only $(RECORD_ONLY))
 
 # Reference model, sign-off's function checks, flow through placement, early sign-off, floorplan and scan targets
 test: model-test ci-function ci-early check-floorplan
