@@ -79,37 +79,39 @@ def main():
         if not points:
             fail(f"{files[net]} holds no voltages")
 
-    # One panel a net, side by side, each 1 um bin the worst drop of the pins in it
+    # One map a net, each 1 um bin the worst drop of the pins in it
     columns = int(max(x for points in nets.values() for x, _, _ in points) / BIN_UM) + 1
     rows = int(max(y for points in nets.values() for _, y, _ in points) / BIN_UM) + 1
-    gap = 2
-    width = (len(nets) * columns + (len(nets) - 1) * gap) * PIXELS_PER_BIN
+    width = columns * PIXELS_PER_BIN
     height = rows * PIXELS_PER_BIN
-    pixels = [[(40, 40, 40)] * width for _ in range(height)]
+    os.makedirs(os.path.dirname(options.out), exist_ok=True)
     lines = []
+    maps = []
     worst_pct = 0.0
-    for position, (net, points) in enumerate(sorted(nets.items())):
+    for net, points in sorted(nets.items()):
+        pixels = [[(40, 40, 40)] * width for _ in range(height)]
         worst = {}
         for x, y, drop in points:
             key = (int(x / BIN_UM), int(y / BIN_UM))
             worst[key] = max(worst.get(key, 0.0), drop)
         for (column, row), drop in worst.items():
-            left = (position * (columns + gap) + column) * PIXELS_PER_BIN
+            left = column * PIXELS_PER_BIN
             top = (rows - 1 - row) * PIXELS_PER_BIN
             for line in range(top, top + PIXELS_PER_BIN):
                 pixels[line][left:left + PIXELS_PER_BIN] = [colour(drop / limit)] * PIXELS_PER_BIN
+        path = f"{options.out}_{net}.png"
+        write_png(path, width, height, pixels)
+        maps.append(path)
         peak_x, peak_y, peak = max(points, key=lambda point: point[2])
         mean = sum(drop for _, _, drop in points) / len(points)
         pct = 100 * peak / options.supply
         worst_pct = max(worst_pct, pct)
         lines.append(f"{net}: worst {1e3 * peak:.2f} mV ({pct:.2f}% of {options.supply} V) at ({peak_x:.1f}, {peak_y:.1f}) um, "
                      f"mean {1e3 * mean:.2f} mV over {len(points)} pins")
-    os.makedirs(os.path.dirname(options.out), exist_ok=True)
-    write_png(options.out + ".png", width, height, pixels)
 
     verdict = "PASS" if worst_pct <= LIMIT_PCT else "FAIL"
     lines.insert(0, f"Static IR drop at {SCALE} times the workload's power, from {options.ir}")
-    lines.append(f"Map {options.out}.png: nets {', '.join(sorted(nets))} from left to right, grey where no pin lies, blue for no drop, "
+    lines.append(f"Maps {', '.join(maps)}: grey where no pin lies, blue for no drop, "
                  f"red at {1e3 * limit:.1f} mV ({LIMIT_PCT}% of {options.supply} V), white beyond")
     lines.append(f"IR MAP {verdict}: worst {worst_pct:.2f}% against {LIMIT_PCT}%")
     with open(options.out + ".txt", "w") as summary:

@@ -1,0 +1,92 @@
+Closure at the clock tree stage
+===============================
+
+The whole sign-off run of 9bec7d5 left setup at SS open by 3.8 ps, on a
+path from ``u_match.m_hit[2][2]`` into ``u_match.m_hit[7][3]``. Read with
+sign-off's own parasitics, the path lost 16.4 ps to the clock: it was
+launched 41.8 ps after its capture, and path pessimism removal gave back
+25.4 ps of that, because the two registers part below ``clkbuf_2_3_0``.
+The launch ran through ``clkbuf_4_14__f`` and leaf 109, the capture
+through ``clkbuf_4_12__f`` and leaf 111. Of the 128 hit registers, 118 sat
+below ``clkbuf_4_12__f`` already, and the tree builder had put the other
+ten on leaves of neighbouring branches because it clusters sinks by place
+alone. The hit vector feeds itself, so each of those ten pays the 5%
+derate on both branches.
+
+These runs move that work, and the rest that the first ECO round did on
+the tree, into the clock tree stage, ahead of routing:
+
+- registers of a bus that feeds itself are moved onto the branch that
+  holds most of the bus (``cts.tcl``, loop buses on one branch);
+- port registers left more than 35 ps early by the counters' clock gates
+  get two delay buffers on their leaf, measured against the mean arrival
+  of all registers as sign-off measures it (``port_registers.tcl``);
+- the scan inputs get their port buffers when the chains are stitched
+  (``stitch.tcl``), so the ECO adds none and now stops if one is missing.
+
+Database figures come from the flow's own reports: placement estimates at
+the tree stage, global-route estimates in the route stage.
+
+First trial: every straggler moved
+----------------------------------
+
+All 18 stragglers that the rule found were moved, with no timing test.
+Among them were the ten hit registers, four ``hint_q`` registers and two
+``wptr_q`` registers of the assign stage. The port register step delayed
+the same twelve counter leaves that the first ECO round of 9bec7d5 had
+delayed, and left the worst port register 27.4 ps from the mean at SS.
+
+The tree stage itself looked better, but global route did not::
+
+   repaired slow: setup WNS 1.9 ps TNS 0.0 ps, hold WNS 19.2 ps TNS 0.0 ps
+   global route slow: setup WNS -107.2 ps TNS -16210.3 ps, hold WNS 9.0 ps TNS 0.0 ps
+   Total          2842655       1041528           36.64%             3 /  0 / 110
+   repaired slow: setup WNS -33.4 ps TNS -7889.1 ps, hold WNS 19.5 ps TNS 0.0 ps
+
+============================== =============== ===============
+Figure                         9bec7d5         first trial
+============================== =============== ===============
+tree stage setup WNS, SS       -1.0 ps         +1.9 ps
+global route setup WNS / TNS   -102.4 / -12.4  -107.2 / -16.2
+global route overflow          0               110 (109 on M6)
+after repair at global route   -26.6 / -2.3    -33.4 / -7.9
+============================== =============== ===============
+
+A global route of each tree stage database in a session of its own, with
+the failing endpoints grouped by bus, showed where the loss came from:
+``u_assign.wptr_q`` into ``u_assign.lane_record`` failed at 391 endpoints
+for -4.27 ns (129 endpoints and -0.83 ns before), and into
+``u_assign.count_q`` for -1.50 ns (-0.44 ns before). Two ``wptr_q``
+registers had been moved, and the second trial's timing test shows one of
+them, ``wptr_q[14][0]``, losing 10.5 ps of its own worst slack by the
+move. The run was stopped in detailed routing.
+
+Second trial: a move stands only where it gains
+-----------------------------------------------
+
+Each move is now timed at SS on placement estimates, and it stands only
+where the register's worst setup slack, into and out of it, gains a
+picosecond or more. Twelve of the 18 stood; ``wptr_q[14][0]`` (-12.9 to
+-23.4 ps), ``count_q[5][3]`` (11.4 to 1.3 ps) and two hit registers that
+would have lost slack went back to their leaves. Each test re-estimates
+the parasitics of the whole design, which added about 18 minutes to the
+tree stage.
+
+Global route now leaves no overflow, and the repair at global route ends
+8 ps and 1.5 ns better than on 9bec7d5::
+
+   global route slow: setup WNS -49.7 ps TNS -17170.1 ps, hold WNS 10.9 ps TNS 0.0 ps
+   Total          2842655       1027504           36.15%             0 /  0 /  0
+   repaired slow: setup WNS -18.6 ps TNS -793.2 ps, hold WNS 22.2 ps TNS 0.0 ps
+   repaired fast: setup WNS 238.8 ps TNS 0.0 ps, hold WNS 1.0 ps TNS 0.0 ps
+
+============================== =============== =============== ===============
+Figure                         9bec7d5         first trial     second trial
+============================== =============== =============== ===============
+tree stage setup WNS, SS       -1.0 ps         +1.9 ps         +1.9 ps
+global route setup WNS / TNS   -102.4 / -12.4  -107.2 / -16.2  -49.7 / -17.2
+global route overflow          0               110 (109 on M6) 0
+after repair at global route   -26.6 / -2.3    -33.4 / -7.9    -18.6 / -0.79
+============================== =============== =============== ===============
+
+WNS in ps and TNS in ns, setup at SS.
