@@ -37,7 +37,7 @@ SIGNOFF_OUT := build/signoff/savannah_ser
 signoff: finish views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	for check in check-targets scan-shift x-check ir-map; do \
+	for check in check-targets scan-shift x-check ir-map check-views; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -1,7 +1,7 @@
 # Back half of the physical flow of savannah_ser, from the placed design to the hand-off views
 backend_saved_goal := $(.DEFAULT_GOAL)
 
-.PHONY: stitch cts route eco eco2 eco3 finish views check-floorplan check-targets scan-shift x-check ir-map check-cases
+.PHONY: stitch cts route eco eco2 eco3 finish views check-views check-floorplan check-targets scan-shift x-check ir-map check-cases
 
 # Scan chains by location
 $(eval $(call flow_stamp,stitch,$(FLOW_BUILD)/5_place.odb flow/scripts/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/5_place.odb))
@@ -68,14 +68,20 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/inputs/finish.sha256
 
 # Hand-off views of the final database
 $(eval $(call flow_stamp,views,$(FLOW_BUILD)/final.odb flow/scripts/views.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/final.gds))
-views: $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef
-$(FLOW_BUILD)/views/$(FLOW_DESIGN).lef: $(FLOW_BUILD)/inputs/views.sha256
+# The GDS is copied last, so a session that fails leaves the views out of date. The func and shift
+# sessions read the SPEF files of the slow and fast ones.
+views: $(FLOW_BUILD)/views/$(FLOW_DESIGN).gds
+$(FLOW_BUILD)/views/$(FLOW_DESIGN).gds: $(FLOW_BUILD)/inputs/views.sha256
 	@mkdir -p $(FLOW_BUILD)/views
 	for view in slow fast func shift; do \
 		VIEW=$$view VIEW_SOURCE=$(FLOW_BUILD)/final.odb $(FLOW_OPENROAD) -log $(FLOW_LOGS)/10_views_$$view.log \
 			flow/scripts/views.tcl || exit 1; \
 	done
 	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/$(FLOW_DESIGN).gds
+
+# Read-back of the views against the final layout
+check-views: views
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_views.log scripts/check_views.tcl
 
 # Own checks of the targets that sign-off does not measure
 check-floorplan: stitch
@@ -105,6 +111,12 @@ check-cases:
 	! scripts/scan_shift_sim --netlist build/cases/final_cut.v --work build/cases/scan_shift
 	! $${PYTHON_EXE:-python3} scripts/ir_map.py --ir tests/cases/ir_map_over_limit --out build/cases/ir_map
 	! $(cases_openroad) -log build/cases/check_targets.log scripts/check_targets.tcl
+	rm -rf build/cases/views && mkdir -p build/cases/views
+	ln -s $(abspath $(FLOW_BUILD))/views/* build/cases/views/
+	rm build/cases/views/$(FLOW_DESIGN)_slow.lib
+	sed -f tests/cases/views_setup_arc.sed $(FLOW_BUILD)/views/$(FLOW_DESIGN)_slow.lib > build/cases/views/$(FLOW_DESIGN)_slow.lib
+	! VIEWS=build/cases/views VIEW_SOURCE=$(FLOW_BUILD)/final.odb $(cases_openroad) -log build/cases/check_views.log \
+		scripts/check_views.tcl
 	@echo "CHECK CASES PASS: every own check failed on its bad input"
 
 .DEFAULT_GOAL := $(backend_saved_goal)

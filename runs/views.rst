@@ -1,0 +1,111 @@
+Hand-off views of the 9bec7d5 layout
+====================================
+
+``flow/scripts/views.tcl`` ran on the final database of the layout of
+9bec7d5, one OpenROAD session a view on two threads, in the order slow,
+fast, func and shift (96, 87, 69 and 64 s). ``scripts/check_views.tcl``
+then read the views back against the same database in 491 s. We also ran
+the check on the views that the earlier script had written for this layout,
+on a model with one arc edited, and on an empty views folder.
+
+Supply pins
+-----------
+
+pdngen makes the M9 straps pins, but where the straps meet the outline it
+adds slivers on M9 and M8. The earlier abstract carried them as 30 and 28
+M8 pin shapes on VDD and VSS, so a top could have taken our supply on M8 at
+the edge. The script now draws each supply pin from its rail's M9 straps
+alone, and every feed point of ``signoff/savannah_ser.bumps.toml`` lies on a
+strap of its own rail::
+
+    PASS VDD pin: 21 shapes on M9 and 0 on other layers, 156 of 156 bump feed points on them
+    PASS VSS pin: 21 shapes on M9 and 0 on other layers, 166 of 166 bump feed points on them
+
+The model had VDD and VSS as signal inputs, which the netlist lacks. They
+are now supply pins at the library's nominal voltage.
+
+Clock-to-output
+---------------
+
+The earlier models put every output 10 to 27 ps later than the layout. The
+SDC is read after the SPEF, and the mean-arrival measure in it times the
+wires with the port loads on. ``write_timing_model`` then sets the loads
+aside, but the model's own delays still carried them. For ``in_ready`` the
+earlier table gives 383.2 ps at the net's own 3.75 fF, which is the
+layout's figure with the 5 fF load, and the load on top of that gave
+396.3 ps. The model session now leaves out ``set_load`` as it already
+left out ``set_driving_cell``. What remains is the model's table of lumped
+loads against the load at the far end of the extracted wire, which leaves
+the model up to 2.4 ps early::
+
+    PASS slow clock-to-output: 1214 figures of 607 ports, worst difference 2.40 ps (out_key[4] rise against clk rise), bound 3.0 ps, 0 wrong, 0 through a bank
+    PASS fast clock-to-output: 1214 figures of 607 ports, worst difference 2.17 ps (out_key[4] fall against clk rise), bound 3.0 ps, 0 wrong, 0 through a bank
+
+Setup and hold at the input registers were right before and did not move.
+They equal the layout's to the digits that the Liberty file keeps::
+
+    PASS slow setup: 1490 figures of 745 ports, worst difference 0.00 ps (hwdata[17] fall against hclk rise), bound 0.5 ps, 0 wrong, 0 through a bank
+    PASS fast hold: 1490 figures of 745 ports, worst difference 0.00 ps (hwdata[22] fall against hclk rise), bound 0.5 ps, 0 wrong, 0 through a bank
+
+Constraints
+-----------
+
+The func and shift SDC files took the register nearest the mean clock
+arrival from SS alone, without wires. They now load both corners and the
+SPEF. In func the ``clk`` reference moved from
+``u_bucket_table.g_key[0].key_q[11]`` to
+``u_ingress.gen_entry[1].u_entry.q[88]``, beside the ``q[116]`` that
+sign-off's own run of 9bec7d5 took from SS, TT and FF, and the ``hclk``
+reference moved from ``u_ahb.hrdata[13]`` to sign-off's
+``u_ahb.req_wdata[0]``.
+
+Figures
+-------
+
+Both columns are the check on the layout of 9bec7d5.
+
+======================================== ======================== ========================
+Item                                     earlier script           this script
+======================================== ======================== ========================
+supply pin shapes off M9 (VDD, VSS)      30, 28                   0, 0
+supply pins of the model                 none (signal inputs)     VDD, VSS
+worst clock-to-output difference, SS     27.44 ps (``hreadyout``) 2.40 ps
+worst clock-to-output difference, FF     12.60 ps (``hreadyout``) 2.17 ps
+clock-to-output figures over 3 ps        1214 at SS, 1214 at FF   0
+worst setup or hold difference           0.00 ps                  0.00 ps
+func reference register of ``clk``       ``g_key[0].key_q[11]``   ``gen_entry[1].u_entry.q[88]``
+verdict                                  ``CHECK VIEWS FAIL: 6``  ``CHECK VIEWS PASS``
+======================================== ======================== ========================
+
+Bad inputs
+----------
+
+With the setup of a rising ``in_valid`` raised to 400 ps in the slow model
+(``tests/cases/views_setup_arc.sed``)::
+
+      in_valid rise against clk rise: model 400.00 ps, layout 152.08 ps
+    FAIL slow setup: 1490 figures of 745 ports, worst difference 247.92 ps (in_valid rise against clk rise), bound 0.5 ps, 1 wrong, 0 through a bank
+    CHECK VIEWS FAIL: 1 failed
+
+An empty views folder ends at ``FAIL views and database present (8 missing)``.
+
+Not checked
+-----------
+
+The model carries only the latest clock-to-output, and a hold check at the
+top takes that one too. The layout's earliest is up to 29.1 ps earlier at
+SS and 15.2 ps at FF (``out_beat[1]``), so such a check is optimistic by as
+much. The header of each model says so.
+
+No port path passes through a bank, so no figure rests on the banks'
+typical-only view and none is an estimate. The same queries found 1,264
+bank inputs behind registers and 512 registers behind bank outputs, but no
+port on either side.
+
+The check compares the model with the layout on our own extraction, not on
+sign-off's. It leaves out the clock insertion figures of the model, port
+capacitances, loads and input slews other than the SDC's, and ``clk``,
+``hclk``, ``htrans[0]`` (unread) and ``scan_en`` (held in func), which have
+no figure. The shift mode has no model, and the two SDC files were written
+but not read back. No top has routed to the abstract yet, and the GDS copy
+was not made in this trial.
