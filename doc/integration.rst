@@ -14,15 +14,25 @@ Views
 View                         Contents
 ============================ ==================================================
 ``savannah_ser.gds``         layout; the banks are black boxes
-``savannah_ser.lef``         abstract with pins on M4 to M6 and obstructions
+``savannah_ser.lef``         abstract with signal pins on M4 to M6, supply pins
+                             on the M9 straps only, and obstructions over the
+                             whole outline on M1 to M9
 ``savannah_ser_slow.lib``    timing model at SS, 0.63 V, 100 C
 ``savannah_ser_fast.lib``    timing model at FF
 ``savannah_ser.v``           final netlist
 ``savannah_ser_CORNER.spef`` parasitics of the final layout, one file a corner
-``func.sdc``, ``shift.sdc``  constraints by mode
+``savannah_ser_func.sdc``,   constraints by mode
+``savannah_ser_shift.sdc``
 ============================ ==================================================
 
 Each timing model is written in a session with only its own corner loaded.
+Its setup, hold and clock-to-output figures include the clock insertion
+delay and leave out the port drivers and loads. A model carries only the
+latest clock-to-output, which a hold check at the top takes too: on the
+layout of 9bec7d5 the earliest output ran up to 29.1 ps earlier at SS and
+15.2 ps at FF (``runs/views.rst``), so hold at the top must keep that
+margin. ``scripts/check_views.tcl`` reads every view back against the
+final layout.
 The bank macros have a typical timing view only and no power view, so every
 figure that depends on them is an estimate. Their power is counted as 4 mW
 a bank under the workload, as the specification sets.
