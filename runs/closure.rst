@@ -90,3 +90,40 @@ after repair at global route   -26.6 / -2.3    -33.4 / -7.9    -18.6 / -0.79
 ============================== =============== =============== ===============
 
 WNS in ps and TNS in ns, setup at SS.
+
+Routing and the first ECO round
+-------------------------------
+
+Detailed routing of the second trial ended with no violation after its
+eighth pass (38,958 at the first, as on 9bec7d5). On the routed and
+extracted wires the first ECO round starts 7 ps and 4.9 ns better than on
+9bec7d5, and ends its threshold-voltage swaps 6 ps better::
+
+   start slow: setup WNS -44.8 ps TNS -14171.1 ps, hold WNS 17.9 ps TNS 0.0 ps
+   after the swaps slow: setup WNS -17.6 ps TNS -268.6 ps, hold WNS 15.3 ps TNS 0.0 ps
+
+It no longer delays any port register leaf (the clock tree stage did, and
+the worst port register reads 41.9 ps from the mean on the routed wires,
+against the bound of 50 ps), and it needs four useful-skew buffers instead
+of eight. Its setup repair first stopped on a dont-touch that round 1 had
+set on the registers::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_flush.warp_count\[1\]$_DFFE_PP_/SI' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net _000152_
+
+Round 2 of 9bec7d5 had met the same stop and kept the registers' size by
+dont-use on the sequential cells instead; both rounds now do that. The
+round then placed 102 new or changed cells, against 182 on 9bec7d5::
+
+   placed slow: setup WNS 1.3 ps TNS 0.0 ps, hold WNS 18.7 ps TNS 0.0 ps
+   placed fast: setup WNS 228.4 ps TNS 0.0 ps, hold WNS 5.0 ps TNS 0.0 ps
+
+The trials also showed the new checks at work. On the routed database of
+9bec7d5, whose scan input 6 had no port buffer before the first round,
+round 1 now stops::
+
+   Error: eco.tcl, 427 inputs without a port buffer: {scan_in[6]}
+
+On that database's second round, the split buffer of leaf 121 went to
+(122.0, 16.9) um, clear of ``u_bank_5``, where it had stood at (115.4,
+15.0) um, 3 um from the bank, with the M6 short beside it.

@@ -499,3 +499,23 @@ counts the detailed router's markers.
      - 4 (router); sign-off DRC, LVS, routing pass
      - 9,494
      - ``signoff.rst``, ``eco.rst``
+   * - tree stage trial: loop buses moved without a timing test, port registers delayed at the tree
+     - 22e12c3, flow uncommitted (before eeaafce)
+     - route, stopped in detailed routing
+     - -33.4 (global route, after repair)
+     - -7.889
+     - +19.5 at SS, +4.5 at FF
+     - 110 (109 on M6)
+     - 
+     - 
+     - ``closure.rst``
+   * - tree stage with timed bus moves
+     - 22e12c3, flow eeaafce
+     - route
+     - -18.6 (global route, after repair)
+     - -0.793
+     - +22.2 at SS, +1.0 at FF
+     - 0
+     - 0 after 8 passes
+     - 
+     - ``closure.rst``

@@ -389,22 +389,16 @@ if {$eco_round == 2} {
 # Setup repair
 # Registers keep their size, since a larger flop would take its clock leaf and scan enable net,
 # with hundreds of pins, back to the router. A first trial that let them grow stopped in detailed
-# routing on a scan enable pin without access (DRT-1231).
-# In round 2, buffering before a register's pin stopped on that pin's dont-touch (RSZ-3006), so
-# there the registers keep their size through dont-use on every sequential cell, and no gate is
-# cloned. Round 1 keeps the dont-touch, under which it ran through.
+# routing on a scan enable pin without access (DRT-1231). A dont-touch on the registers stopped
+# the repair when it buffered ahead of one of their pins (RSZ-3006, in round 2 of 9bec7d5 and in
+# round 1 of eeaafce), so they keep their size through dont-use on every sequential cell, and no
+# gate is cloned.
 set sequential_cells {DFF*_ASAP7* SDF*_ASAP7* DHL*_ASAP7* DLL*_ASAP7* ICG*_ASAP7*}
-if {$eco_round == 1} {
-  set_dont_touch [all_registers -cells]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 150 -verbose
-  unset_dont_touch [all_registers -cells]
-} else {
-  set_dont_use $sequential_cells
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 150 -skip_gate_cloning \
-    -verbose
-  unset_dont_use $sequential_cells
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
-}
+set_dont_use $sequential_cells
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 150 -skip_gate_cloning \
+  -verbose
+unset_dont_use $sequential_cells
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 report_slack "after setup repair"
 
 # Port buffers
