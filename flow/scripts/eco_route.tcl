@@ -21,7 +21,7 @@ foreach {layer adjustment} {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
 # router went to rip up that net's old wires beside new ones. A third, with that net routed again,
 # kept 21 shorts (20 on M2) from its sixth pass to its twelfth: held wires lay over the pins of new
 # and resized cells. So every net with wiring on M1, V1, M2 or V2 over a cell that the ECO added,
-# moved or resized loses its wires here as well, with that scan enable net.
+# moved or resized loses its wires here as well.
 proc drawing {master location} {
   regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} base
   return [list $base $location]
@@ -91,10 +91,44 @@ foreach net [$block getNets] {
     lappend again $net
   }
 }
-set stopped [[[$block findInst {u_bucket_table.g_key\[8\].key_q\[12\]$_DFF_P_}] findITerm SE] getNet]
-if {$eco_round == 1 && $stopped ni $again && [$stopped getWire] ne "NULL"} {
-  lappend again $stopped
+
+# Scan nets near the changes
+# Round 1 of e97bbf2 stopped three times on a scan pin of a held net (DRT-1231), on the SE pins of
+# u_match.match_record[169] and u_egress.gen_entry[2].u_entry.q[180] and on the SI pin of
+# u_match.m_hit[6][0], 2.7, 1.4 and 8.4 um from a changed cell, where the router went to rip up
+# the held wires beside new ones. Every scan enable and scan input net with a pin within 10 um of
+# a changed cell is routed from scratch instead. Both are static in the functional mode.
+set halo [expr {10 * [$block getDbUnitsPerMicron]}]
+set scan_nets {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set close 0
+  for {set gx [expr {([$box xMin] - $halo) / $bin}]} {$gx <= ([$box xMax] + $halo) / $bin && !$close} {incr gx} {
+    for {set gy [expr {([$box yMin] - $halo) / $bin}]} {$gy <= ([$box yMax] + $halo) / $bin} {incr gy} {
+      if {![dict exists $cells $gx,$gy]} continue
+      foreach rect [dict get $cells $gx,$gy] {
+        lassign $rect a0 b0 a1 b1
+        if {[$box xMin] - $halo < $a1 && [$box xMax] + $halo > $a0 && [$box yMin] - $halo < $b1
+            && [$box yMax] + $halo > $b0} {
+          set close 1
+          break
+        }
+      }
+      if {$close} break
+    }
+  }
+  if {!$close} continue
+  foreach pin {SE SI} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL" && $net ni $again} {
+      dict set scan_nets [$net getName] $net
+    }
+  }
 }
+lappend again {*}[dict values $scan_nets]
+puts "ECO: [dict size $scan_nets] scan nets near the changes routed again"
 foreach net $again {
   odb::dbWire_destroy [$net getWire]
   if {[$net getSigType] eq "CLOCK"} {
@@ -123,7 +157,53 @@ foreach net [$block getNets] {
 }
 puts "ECO: $open_nets nets to route"
 
-detailed_route -output_drc $reports/${eco_stage}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
+# Pins without access
+# The router can stop (DRT-1231) on a pin of a held net that it rips up beside the new wiring, as
+# on the SE pin of u_match.match_record[169] in round 1 of e97bbf2, although pin_access finds an
+# access point there. Such a net routes from scratch, so the nets of the pins that the router
+# names lose their wires, get guides again, and the route runs again, at most three times.
+proc detailed_route_held {args} {
+  global block reports eco_stage
+  for {set attempt 1} {1} {incr attempt} {
+    set transcript $reports/${eco_stage}_route_transcript.txt
+    if {![catch {tee -file $transcript [list detailed_route {*}$args]} message]} {
+      return
+    }
+    if {$message ne "DRT-1231" || $attempt > 3} {
+      error $message
+    }
+    set channel [open $transcript]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {![llength $pins]} {
+      error "DRT-1231 without a pin named in $transcript"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 $slash-1]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 $slash-1]]]
+      }
+      if {$inst eq "NULL"} {
+        error "instance of $pin not found"
+      }
+      set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "ECO: [$net getName] routed again for $pin, without access in attempt $attempt"
+    }
+    global_route -congestion_iterations 5 -allow_congestion \
+      -congestion_report_file $reports/${eco_stage}_route_congestion_access$attempt.rpt
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        $net clearGuides
+      }
+    }
+  }
+}
+
+detailed_route_held -output_drc $reports/${eco_stage}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
 
 # Markers that the router leaves
 # Round 2's route kept four markers from its seventh pass to its twentieth: three end-of-line
@@ -174,7 +254,7 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
     }
   }
   set report $reports/${eco_stage}_drc_repair$attempt.rpt
-  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+  detailed_route_held -output_drc $report -droute_end_iter 20 -verbose 1
 }
 file copy -force $report $reports/${eco_stage}_drc_final.rpt
 lassign [marker_nets $report] markers names
