@@ -127,3 +127,28 @@ round 1 now stops::
 On that database's second round, the split buffer of leaf 121 went to
 (122.0, 16.9) um, clear of ``u_bank_5``, where it had stood at (115.4,
 15.0) um, 3 um from the bank, with the M6 short beside it.
+
+The first round's route and pins without access
+-----------------------------------------------
+
+The route of round 1 on e97bbf2 stopped two minutes into its first pass::
+
+   [ERROR DRT-1231] Pin u_match.match_record\[169\]$_DFFE_PP_/SE does not have access point
+
+The stage had met the same stop on 9bec7d5 at another scan enable pin, and
+had routed that one net from scratch by name. ``pin_access`` in a session
+of its own finds an access point on this pin, so the stop comes when the
+router rips up the held scan enable net beside the new wiring. Routing the
+named pin's net again and running the route once more, three times over,
+moved the stop to two other scan pins, 1.4 and 8.4 um from a changed cell::
+
+   ECO: net24307 routed again for u_match.match_record\[169\]$_DFFE_PP_/SE, without access in attempt 1
+   ECO: net24459 routed again for u_egress.gen_entry\[2\].u_entry.q\[180\]$_DFF_P_/SE, without access in attempt 2
+   ECO: _001394_ routed again for u_match.m_hit\[6\]\[0\]$_DFFE_PP_/SI, without access in attempt 3
+
+That run was stopped in its fourth attempt. The stage now routes from
+scratch every scan enable and scan input net with a pin within 10 um of a
+changed cell (7,585 nets, nearly all two-pin chain links, beside the 220
+that lie over changed cells), and keeps the retry for a stop that remains.
+Both kinds are static in the functional mode. Their hold in the shift mode
+is repaired again by round 2, on the extracted result.
