@@ -152,3 +152,14 @@ changed cell (7,585 nets, nearly all two-pin chain links, beside the 220
 that lie over changed cells), and keeps the retry for a stop that remains.
 Both kinds are static in the functional mode. Their hold in the shift mode
 is repaired again by round 2, on the extracted result.
+
+With that rule the route of round 1 ran through and left 4 router markers
+after two reroutes of their nets. The rerouted scan nets cost timing: the
+second round started from setup -65.0 ps and -22.3 ns on the extracted
+result, against -24.5 ps and -1.15 ns on 9bec7d5, and ended its placement
+at +1.2 ps on its own estimates. Its route stopped once more on a scan
+input pin and retried (``u_crossbar.wr_data[451]`` SI). The second round's
+route, the third round, fill and sign-off of this flow had not finished
+when this record was written. The 10 um halo routes far more nets than the
+stops need, so a smaller rule (the named pins' nets and their neighbours
+only) is the next thing to try.

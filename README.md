@@ -14,12 +14,13 @@ whole `make signoff` run so far, on flow 9bec7d5, ended **SIGNOFF OPEN**
 with 27 checks passed and only slack open: setup at SS misses by 3.8 ps
 at 4 of 20,228 endpoints, and hold passes at every corner in both modes
 (`runs/signoff.rst`). The project's own checks passed on that layout.
-Flow eeaafce moves the work that the first ECO round did on the clock
+Flow 211d9f5 moves the work that the first ECO round did on the clock
 tree into the clock tree stage, and buffers the scan inputs when the
 chains are stitched. On its own global route, setup after repair is
 -18.6 ps and -0.79 ns in all, against -26.6 ps and -2.3 ns on 9bec7d5,
-with no overflow (`runs/closure.rst`); its routing, ECO rounds and
-sign-off run are not finished.
+with no overflow. Its first ECO round's route now reroutes the scan nets
+near the changes, which cost the second round 40 ps of starting slack
+(`runs/closure.rst`); its later rounds and sign-off run are not finished.
 
 The figures below come from the runs named in the last column, on the
 commit given there, and `runs/` keeps a record of each (`runs/history.rst`
@@ -62,8 +63,8 @@ specification's 4 mW a bank are estimates.
 - Setup at SS, on the whole sign-off run of 9bec7d5: -3.8 ps at 4 of
   20,228 endpoints, from `u_match.m_hit[2][2]` into `u_match.m_hit[7][3]`,
   which lost 16.4 ps to the clock because the two registers sat on
-  different branches of the tree. Flow eeaafce moves such registers at the
-  clock tree stage (`runs/closure.rst`); its whole run has not finished.
+  different branches of the tree. Flow 211d9f5 moves such registers at the
+  clock tree stage (flow 211d9f5, `runs/closure.rst`); its whole run has not finished.
 - The second round's route on 9bec7d5 leaves four router markers that
   sign-off's DRC (on 44 of 216 windows), LVS and routing checks pass all
   the same: three M4 end-of-line keep-outs at the B1 and B2 pins of one
