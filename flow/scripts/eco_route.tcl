@@ -92,43 +92,14 @@ foreach net [$block getNets] {
   }
 }
 
-# Scan nets near the changes
+# Scan nets near the changes are held
 # Round 1 of e97bbf2 stopped three times on a scan pin of a held net (DRT-1231), on the SE pins of
 # u_match.match_record[169] and u_egress.gen_entry[2].u_entry.q[180] and on the SI pin of
-# u_match.m_hit[6][0], 2.7, 1.4 and 8.4 um from a changed cell, where the router went to rip up
-# the held wires beside new ones. Every scan enable and scan input net with a pin within 10 um of
-# a changed cell is routed from scratch instead. Both are static in the functional mode.
-set halo [expr {10 * [$block getDbUnitsPerMicron]}]
-set scan_nets {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set close 0
-  for {set gx [expr {([$box xMin] - $halo) / $bin}]} {$gx <= ([$box xMax] + $halo) / $bin && !$close} {incr gx} {
-    for {set gy [expr {([$box yMin] - $halo) / $bin}]} {$gy <= ([$box yMax] + $halo) / $bin} {incr gy} {
-      if {![dict exists $cells $gx,$gy]} continue
-      foreach rect [dict get $cells $gx,$gy] {
-        lassign $rect a0 b0 a1 b1
-        if {[$box xMin] - $halo < $a1 && [$box xMax] + $halo > $a0 && [$box yMin] - $halo < $b1
-            && [$box yMax] + $halo > $b0} {
-          set close 1
-          break
-        }
-      }
-      if {$close} break
-    }
-  }
-  if {!$close} continue
-  foreach pin {SE SI} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL" && $net ni $again} {
-      dict set scan_nets [$net getName] $net
-    }
-  }
-}
-lappend again {*}[dict values $scan_nets]
-puts "ECO: [dict size $scan_nets] scan nets near the changes routed again"
+# u_match.m_hit[6][0], 2.7, 1.4 and 8.4 um from a changed cell. Flow 211d9f5 routed from scratch
+# every scan enable and scan input net with a pin within 10 um of a changed cell (7,585 nets in
+# round 1, 7,107 in round 2): round 1 then began with 22,898 markers, round 2 with 25,711 and kept
+# 1,297 from its second pass on, and the second round started 40 ps worse on the rerouted
+# result. Those nets are held again, and a stop on a pin without access is met by the retry below.
 foreach net $again {
   odb::dbWire_destroy [$net getWire]
   if {[$net getSigType] eq "CLOCK"} {
@@ -161,7 +132,8 @@ puts "ECO: $open_nets nets to route"
 # The router can stop (DRT-1231) on a pin of a held net that it rips up beside the new wiring, as
 # on the SE pin of u_match.match_record[169] in round 1 of e97bbf2, although pin_access finds an
 # access point there. Such a net routes from scratch, so the nets of the pins that the router
-# names lose their wires, get guides again, and the route runs again, at most three times.
+# names lose their wires, get guides again, and the route runs again, at most eight times (a stop
+# comes two minutes into the first pass; round 1 of e97bbf2 met three in turn).
 proc detailed_route_held {args} {
   global block reports eco_stage
   for {set attempt 1} {1} {incr attempt} {
@@ -169,7 +141,7 @@ proc detailed_route_held {args} {
     if {![catch {tee -file $transcript [list detailed_route {*}$args]} message]} {
       return
     }
-    if {$message ne "DRT-1231" || $attempt > 3} {
+    if {$message ne "DRT-1231" || $attempt > 8} {
       error $message
     }
     set channel [open $transcript]
