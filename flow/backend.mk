@@ -1,7 +1,7 @@
 # Back half of the physical flow of savannah_ser, from the placed design to the hand-off views
 backend_saved_goal := $(.DEFAULT_GOAL)
 
-.PHONY: stitch cts route eco eco2 eco3 finish views check-views check-floorplan check-targets scan-shift x-check ir-map check-cases
+.PHONY: stitch cts route eco eco2 eco3 finish views check-views integration-figures check-floorplan check-targets scan-shift x-check ir-map check-cases
 
 # Scan chains by location
 $(eval $(call flow_stamp,stitch,$(FLOW_BUILD)/5_place.odb flow/scripts/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/5_place.odb))
@@ -82,6 +82,13 @@ $(FLOW_BUILD)/views/$(FLOW_DESIGN).gds: $(FLOW_BUILD)/inputs/views.sha256
 # Read-back of the views against the final layout
 check-views: views
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_views.log scripts/check_views.tcl
+
+# Insertion delay and pins by edge for the integration notes, from the final layout and its views
+integration-figures: views
+	@mkdir -p $(FLOW_BUILD)/integration
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/integration_figures.log scripts/integration_figures.tcl \
+		> $(FLOW_BUILD)/integration/figures.txt
+	grep -v '^\[' $(FLOW_BUILD)/integration/figures.txt
 
 # Own checks of the targets that sign-off does not measure
 check-floorplan: stitch
