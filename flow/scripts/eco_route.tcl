@@ -6,9 +6,49 @@ source [file join [file dirname [info script]] open.tcl]
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_source [dict get {1 7_route 2 8_eco} $eco_round]
 set eco_stage [dict get {1 8_eco 2 8_eco2} $eco_round]
+set reports $::env(DESIGN_BUILD)/reports
+
+# Sessions of the route
+# The router can stop (DRT-1231) on a pin of a held net that it rips up beside the new wiring, as
+# on the SE pin of u_match.match_record[169] in round 1 of e97bbf2, although pin_access finds an
+# access point there. Such a net must route from scratch. A second detailed_route in the session
+# that stopped starts from the router's stale state: in round 1 of 3dadd69, after three stops and
+# retries in one session, it began with 8,117 markers and kept 4,598 from its sixth pass to its
+# twentieth, shorts and end-of-line keep-outs all over the block; round 2 of 211d9f5 had kept 1,297
+# after one such retry. So this session only starts the route, each attempt in a fresh session of
+# its own, and after a stop adds the named pins to a list whose nets lose their wires in the next
+# attempt, at most eight times (a stop comes two minutes into the first pass; round 1 of e97bbf2
+# met three in turn).
+set access_pins $reports/${eco_stage}_access_pins.txt
+if {![info exists ::env(ECO_ROUTE_ATTEMPT)]} {
+  close [open $access_pins w]
+  for {set attempt 1} {1} {incr attempt} {
+    set ::env(ECO_ROUTE_ATTEMPT) $attempt
+    set transcript $reports/${eco_stage}_route_attempt$attempt.txt
+    set failed [catch {exec openroad -no_init -no_splash -threads [ord::thread_count] -exit [info script] \
+      > $transcript 2>@1}]
+    set channel [open $transcript]
+    set text [read $channel]
+    close $channel
+    puts $text
+    if {!$failed} {
+      exit 0
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins] || $attempt >= 9} {
+      error "ECO route attempt $attempt failed (see $transcript)"
+    }
+    set channel [open $access_pins a]
+    foreach {line pin} $pins {
+      puts $channel $pin
+      puts "ECO: $pin without access in attempt $attempt; its net is routed again in the next attempt"
+    }
+    close $channel
+  }
+}
+
 read_stage ${eco_stage}_placed
 set block [ord::get_db_block]
-set reports $::env(DESIGN_BUILD)/reports
 
 set_routing_layers -signal M2-M7 -clock M5-M7
 foreach {layer adjustment} {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
@@ -99,7 +139,26 @@ foreach net [$block getNets] {
 # every scan enable and scan input net with a pin within 10 um of a changed cell (7,585 nets in
 # round 1, 7,107 in round 2): round 1 then began with 22,898 markers, round 2 with 25,711 and kept
 # 1,297 from its second pass on, and the second round started 40 ps worse on the rerouted
-# result. Those nets are held again, and a stop on a pin without access is met by the retry below.
+# result. Those nets are held again, and a stop on a pin without access is met by a new attempt.
+# Nets of the pins without access in earlier attempts
+set channel [open $access_pins]
+foreach pin [split [string trim [read $channel]] \n] {
+  if {$pin eq ""} continue
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 $slash-1]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 $slash-1]]]
+  }
+  if {$inst eq "NULL"} {
+    error "instance of $pin not found"
+  }
+  set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+  if {[$net getWire] ne "NULL" && $net ni $again} {
+    lappend again $net
+    puts "ECO: [$net getName] routed again for $pin, without access in an earlier attempt"
+  }
+}
+close $channel
 foreach net $again {
   odb::dbWire_destroy [$net getWire]
   if {[$net getSigType] eq "CLOCK"} {
@@ -128,54 +187,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: $open_nets nets to route"
 
-# Pins without access
-# The router can stop (DRT-1231) on a pin of a held net that it rips up beside the new wiring, as
-# on the SE pin of u_match.match_record[169] in round 1 of e97bbf2, although pin_access finds an
-# access point there. Such a net routes from scratch, so the nets of the pins that the router
-# names lose their wires, get guides again, and the route runs again, at most eight times (a stop
-# comes two minutes into the first pass; round 1 of e97bbf2 met three in turn).
-proc detailed_route_held {args} {
-  global block reports eco_stage
-  for {set attempt 1} {1} {incr attempt} {
-    set transcript $reports/${eco_stage}_route_transcript.txt
-    if {![catch {tee -file $transcript [list detailed_route {*}$args]} message]} {
-      return
-    }
-    if {$message ne "DRT-1231" || $attempt > 8} {
-      error $message
-    }
-    set channel [open $transcript]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {![llength $pins]} {
-      error "DRT-1231 without a pin named in $transcript"
-    }
-    foreach {line pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 $slash-1]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [string range $pin 0 $slash-1]]]
-      }
-      if {$inst eq "NULL"} {
-        error "instance of $pin not found"
-      }
-      set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "ECO: [$net getName] routed again for $pin, without access in attempt $attempt"
-    }
-    global_route -congestion_iterations 5 -allow_congestion \
-      -congestion_report_file $reports/${eco_stage}_route_congestion_access$attempt.rpt
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        $net clearGuides
-      }
-    }
-  }
-}
-
-detailed_route_held -output_drc $reports/${eco_stage}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $reports/${eco_stage}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
 
 # Markers that the router leaves
 # Round 2's route kept four markers from its seventh pass to its twentieth: three end-of-line
@@ -226,7 +238,7 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
     }
   }
   set report $reports/${eco_stage}_drc_repair$attempt.rpt
-  detailed_route_held -output_drc $report -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
 }
 file copy -force $report $reports/${eco_stage}_drc_final.rpt
 lassign [marker_nets $report] markers names
