@@ -1,7 +1,7 @@
 # Back half of the physical flow of savannah_ser, from the placed design to the hand-off views
 backend_saved_goal := $(.DEFAULT_GOAL)
 
-.PHONY: stitch cts route eco eco2 eco3 finish views check-views integration-figures check-floorplan check-targets scan-shift x-check ir-map check-cases
+.PHONY: stitch cts route eco eco2 eco3 finish views commit-views check-views integration-figures check-floorplan check-targets scan-shift x-check ir-map check-cases
 
 # Scan chains by location
 $(eval $(call flow_stamp,stitch,$(FLOW_BUILD)/5_place.odb flow/scripts/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/5_place.odb))
@@ -78,6 +78,13 @@ $(FLOW_BUILD)/views/$(FLOW_DESIGN).gds: $(FLOW_BUILD)/inputs/views.sha256
 			flow/scripts/views.tcl || exit 1; \
 	done
 	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/$(FLOW_DESIGN).gds
+
+# The views that are committed: the abstract and the timing models, which sign-off's rebuilt check
+# compares with those that a rebuild writes
+commit-views: views
+	@mkdir -p views
+	cp $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef $(FLOW_BUILD)/views/$(FLOW_DESIGN)_slow.lib \
+		$(FLOW_BUILD)/views/$(FLOW_DESIGN)_fast.lib views/
 
 # Read-back of the views against the final layout
 check-views: views

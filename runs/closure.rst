@@ -163,3 +163,41 @@ route, the third round, fill and sign-off of this flow had not finished
 when this record was written. The 10 um halo routes far more nets than the
 stops need, so a smaller rule (the named pins' nets and their neighbours
 only) is the next thing to try.
+
+Routing attempts in sessions of their own (3dadd69, 18e7afa)
+--------------------------------------------------------------
+
+The 10 um scan rule of 211d9f5 was dropped in 3dadd69: the scan nets near
+the changes are held again, and a stop on a pin without access routes that
+pin's net again. In 3dadd69 the retry ran in the session that had stopped.
+Round 1 stopped on the same three scan pins in turn, and the fourth route
+in that session began with 8,117 markers and kept 4,598 from its sixth pass
+to its twentieth, shorts and end-of-line keep-outs on 1,419 nets all over
+the block (2,058 shorts, 1,648 M4 and M5 keep-outs; 1,896 markers on M2)::
+
+   [INFO DRT-0199]   Number of violations = 8117.
+   [INFO DRT-0199]   Number of violations = 4800.
+   ...
+   ECO: 4598 router markers on 1419 nets
+
+Round 2 of 211d9f5 had met the same after one retry (1,297 markers kept
+from its second pass on). A second ``detailed_route`` in the session that
+stopped starts from the router's stale state. The route stage now starts
+each attempt in a fresh OpenROAD session, and after a stop adds the named
+pin's net to those that lose their wires in the next attempt. Round 1 then
+stopped three times, as before, and routed clean in its fourth attempt::
+
+   ECO: u_match.match_record\[169\]$_DFFE_PP_/SE without access in attempt 1; its net is routed again in the next attempt
+   ECO: u_egress.gen_entry\[2\].u_entry.q\[180\]$_DFF_P_/SE without access in attempt 2; ...
+   ECO: u_match.m_hit\[6\]\[0\]$_DFFE_PP_/SI without access in attempt 3; ...
+   [INFO DRT-0199]   Number of violations = 3519.
+   [INFO DRT-0199]   Number of violations = 202.
+   [INFO DRT-0199]   Number of violations = 80.
+   [INFO DRT-0199]   Number of violations = 30.
+   [INFO DRT-0199]   Number of violations = 30.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO: 0 router markers left
+
+Each stopped attempt took about six minutes (database, global route and
+the first two minutes of the detailed route); the clean one took 25.
