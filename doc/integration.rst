@@ -1,79 +1,204 @@
 Integration notes
 =================
 
-These notes are for the chip team that places Savannah-SER in each
-streaming multiprocessor. The block is flat, has one core clock and one
-fabric clock, and draws its supply from the chip's bump array on M9.
+These notes are for the chip team that places Savannah-SER 144 times, once
+in each streaming multiprocessor. The block is flat, has one core clock and
+one fabric clock, and draws its supply from the chip's bump array on its
+own M9. Figures below name the layout and the run that gave them
+(@@RUN@@); figures that rest on the bank macros' typical-only timing view
+or on the specification's 4 mW a bank are marked as estimates.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/savannah_ser/views``:
+``make views`` writes the hand-off views into ``build/savannah_ser/views``
+from the final database, one OpenROAD session a view
+(``flow/scripts/views.tcl``):
 
 ============================ ==================================================
-View                         Contents
+View                         Contents and how it is made
 ============================ ==================================================
-``savannah_ser.gds``         layout; the banks are black boxes
-``savannah_ser.lef``         abstract with signal pins on M4 to M6, supply pins
-                             on the M9 straps only, and obstructions over the
+``savannah_ser.gds``         layout from the finishing stage (KLayout merge of
+                             the DEF with the kit's cell GDS); the eight banks
+                             are the kit's ``fakeregfile_128x64``, a black box
+                             with no layout inside, which the chip's own GDS
+                             merge must allow for
+``savannah_ser.lef``         ``write_abstract_lef`` of the final database,
+                             with signal pins on M4 to M6 at their placed
+                             positions, supply pins on the M9 straps only
+                             (where the bumps land), and obstructions over the
                              whole outline on M1 to M9
-``savannah_ser_slow.lib``    timing model at SS, 0.63 V, 100 C
-``savannah_ser_fast.lib``    timing model at FF
-``savannah_ser.v``           final netlist
-``savannah_ser_CORNER.spef`` parasitics of the final layout, one file a corner
-``savannah_ser_func.sdc``,   constraints by mode
-``savannah_ser_shift.sdc``
+``savannah_ser_slow.lib``    ``write_timing_model`` of the ``func`` mode at SS
+                             (0.63 V, 100 C), with only that corner loaded
+``savannah_ser_fast.lib``    the same at FF, in a session of its own
+``savannah_ser.v``           final netlist, without fill and tap cells
+``savannah_ser_CORNER.spef`` extracted parasitics of the final layout, slow and
+                             fast
+``savannah_ser_func.sdc``,   constraints of the two modes, with the port
+``savannah_ser_shift.sdc``   budgets at the layout's mean clock arrival
 ============================ ==================================================
 
-Each timing model is written in a session with only its own corner loaded.
-Its setup, hold and clock-to-output figures include the clock insertion
-delay and leave out the port drivers and loads. A model carries only the
-latest clock-to-output, which a hold check at the top takes too: on the
-layout of 9bec7d5 the earliest output ran up to 29.1 ps earlier at SS and
-15.2 ps at FF (``runs/views.rst``), so hold at the top must keep that
-margin. ``scripts/check_views.tcl`` reads every view back against the
-final layout.
-The bank macros have a typical timing view only and no power view, so every
-figure that depends on them is an estimate. Their power is counted as 4 mW
-a bank under the workload, as the specification sets.
+The LEF and the two Liberty files are also committed under ``views/``, each
+naming its generator in its first lines, and sign-off's ``rebuilt`` check
+compares them with the views that a rebuild writes.
 
-Clocks
-------
+Each timing model is written in a session with only its own corner loaded,
+from the constraints without ``set_driving_cell`` and ``set_load``, so its
+arcs carry no port driver or load of ours. Its setup, hold and
+clock-to-output figures include the clock insertion delay from the ``clk``
+and ``hclk`` pins. A model carries only the latest clock-to-output, which a
+hold check at the top takes too: the earliest output runs earlier than that
+(@@EARLIEST@@, ``runs/views.rst``), so hold at the top must keep that margin.
+Arcs through a bank rest on the bank's typical-only view and are estimates.
+``scripts/check_views.tcl`` reads the LEF back in OpenROAD and each Liberty
+model in OpenSTA, and compares the models' setup, hold and clock-to-output
+with the layout's own timing at the same corner (``make check-views``).
 
-``clk`` enters on the south edge at the middle. ``hclk``, the resets and the
-AHB-Lite pins lie on the south edge west of it, between the first and the
-third pair of banks, and the scan pins lie east of the third pair.
-The chip's tree balances our leaf against the reorder staging and warp
-dispatch at a fixed delay, so the insertion delay of ``clk`` at every sink,
-banks included, is held at or under 350 ps at SS. The port budgets count from
-the mean clock arrival at our registers, so the chip must deliver our clock
-pin at the latency that it assumes for the staging and dispatch registers
-less our insertion delay.
+Pins by edge
+------------
 
-``scan_en`` is 0 in functional operation and 1 while shifting. Chains 0 to 6
-run on ``clk`` and chain 7 on ``hclk``, at 100 MHz in shift.
+All signal pins are on M4 to M6 (@@RUN@@, ``make integration-figures``;
+positions in um from the outline's south-west corner, along the edge):
 
-Supply
-------
+@@PINS@@
 
-The bumps form one 50 um array over the chip with VDD and VSS alternating
-as a checkerboard, and each landing pad is 25 um square. The chip must
-place the block so that a bump centre falls 25 um east of the centre of our
-outline, level with it, and so that the bump there is VDD. That phase puts
-12 pads over the block, six a rail, where the array centred on the outline
-gives nine (four VSS). ``flow/scripts/bumps.tcl`` picks the phase, and
-sign-off feeds each rail at the points where its pads cross its M9 straps.
-A different phase moves the feed points and needs a new drop analysis.
+No signal pin lies on the north edge. The supply pins are the M9 straps
+(see Supply).
 
-The static drop limit of 3% of 0.7 V at 1.25 times the workload power is
-the whole budget of this block, analysed from the bumps down. If the chip's
-own bump and package drop is counted against the same 3%, the budget must
-be shared out between the levels, since the drops add.
+Port budgets and modes
+----------------------
+
+The block was signed against these budgets, counted from the mean clock
+arrival at its own registers of the port's clock (sign-off's measure), with
+a ``BUFx4_ASAP7_75t_R`` driver on every input and 5 fF on every output
+(10 fF on the AHB outputs):
+
+============== ========================== ====================================
+Ports          Clock                      Budget in ``func``
+============== ========================== ====================================
+ingress        ``clk``, 1.0 ns, 30 ps     input 400 ps, ``in_ready`` 500 ps
+egress         ``clk``                    output 500 ps, ``out_ready`` 400 ps
+AHB-Lite       ``hclk``, 2.5 ns, 75 ps    1.1 ns each way
+``rst_n``      ``clk``                    as an ingress input
+``hresetn``    ``hclk``                   as an AHB input
+scan           ``clk`` (chains 0 to 6),   as the core ports
+               ``hclk`` (chain 7)
+============== ========================== ====================================
+
+The figures after each clock are its period and setup uncertainty; hold
+uncertainty is 10 ps, and every corner derates cells and wires by 5% each
+way (the banks by 10%).
+
+Two modes are signed off. ``func`` holds ``scan_en`` at 0. ``shift``
+holds ``scan_en`` at 1 and runs both clocks at 10 ns with 2.0 ns on every
+port. The clocks are asynchronous to each other; every crossing has a
+maximum delay of 1.0 ns without clock latency and no hold check, each with
+its reason in ``constraints/savannah_ser.sdc``.
+
+Clocks and insertion delay
+--------------------------
+
+``clk`` enters on the south edge at the middle, ``hclk`` on the south edge
+west of it. The chip's tree balances our ``clk`` leaf against the reorder
+staging and warp dispatch at a fixed delay, so the insertion delay of
+``clk`` at every sink, banks included, is held at or under 350 ps at SS.
+The port budgets count from the mean clock arrival at our registers, so the
+chip must deliver our clock pin at the latency that it assumes for the
+staging and dispatch registers less our mean insertion delay below.
+
+Insertion delay from the clock pin to the sinks, on the final layout's
+extracted wires, each corner in a session of its own (@@RUN@@,
+``make integration-figures``; each sink's figure is the mean of its early
+and late latency, as sign-off measures it; ps):
+
+@@INSERTION@@
+
+The banks' clock pins are sinks of the register tree. Their figures rest on
+the bank's typical-only view of its clock pin capacitance and are
+estimates.
 
 Resets
 ------
 
-``rst_n`` and ``hresetn`` are synchronous to their own clocks and timed as
-inputs. Either can be asserted alone. A core reset drops every thread in the
-unit, and the first warp after it starts with ``out_beat`` 0. A fabric reset
-leaves the core running with its register values.
+``rst_n`` and ``hresetn`` are active low and synchronous to their own
+clocks, and are timed as inputs. Either can be asserted alone; the
+interface description (section Clocks and resets) gives the whole
+behaviour. In short:
+
+- Core reset (``rst_n`` low) alone: the unit empties and drops every thread
+  in flight. From the cycle after the edge that samples it low until it
+  ends, ``in_ready`` and ``out_valid`` are 0, and an AHB transfer that the
+  core has not taken ends with ERROR; ERROR answers go on for 15 ``clk``
+  cycles and two ``hclk`` cycles after the reset ends. An address phase
+  20 ns or more after the reset ends is served. The first warp after it
+  starts with ``out_beat`` 0.
+- Fabric reset (``hresetn`` low) alone: the AHB transfer in progress is
+  aborted, ``hreadyout`` is 1 and ``hresp`` OKAY while it lasts, and the
+  core runs on with its register values; a register write that the core had
+  taken may or may not take effect, but never half.
+
+Scan
+----
+
+Eight chains, stitched by location after placement, every flop a scan flop
+(``SDFHx1``, which has only an inverted output, so each flop inverts the
+shifted bit):
+
+======= ======== ======== ================ =================
+Chain   Clock    Flops    Input            Output
+======= ======== ======== ================ =================
+@@CHAINS@@
+======= ======== ======== ================ =================
+
+``scan_en`` is 0 in functional operation and 1 while shifting; it opens
+every clock gate. Shift is signed off in the ``shift`` mode at 100 MHz on
+both clocks with 2.0 ns on the scan ports. ``scripts/scan_shift_sim``
+traces each chain in the final netlist and shifts a pattern through all
+eight (@@SCAN@@). No chain crosses from one clock to the other, so the two clocks may shift
+without a fixed phase between them.
+
+Power and supply drop
+---------------------
+
+Under the workload (every lane valid, keys over all buckets, random
+records, egress draining), at TT and 1.0 GHz, sign-off reads @@POWER@@
+(@@RUN@@). The banks count 4 mW each under the workload, as the
+specification sets, since their model carries no power: every power and
+drop figure is an estimate for that reason.
+
+The static drop at 1.25 times the workload's power, from sign-off's own
+voltage files on the final layout, per rail (``scripts/ir_map.py``;
+pictures ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``, estimates):
+
+@@IR@@
+
+The bumps form one 50 um array over the chip with VDD and VSS alternating
+as a checkerboard, and each landing pad is 25 um square on M9. The chip
+must place the block so that a bump centre falls 25 um east of the centre
+of our outline, level with it, and so that the bump there is VDD. That
+phase puts 12 pads over the block, six a rail, where the array centred on
+the outline gives nine (four VSS). ``flow/scripts/bumps.tcl`` picks the
+phase, and sign-off feeds each rail at the points where its pads cross its
+M9 straps (``signoff/savannah_ser.bumps.toml``). A different phase, pitch
+or pad size moves the feed points and needs a new drop analysis.
+
+The limit of 3% of 0.7 V at 1.25 times the workload's power is taken here
+as the whole budget, analysed from the bump pads down: the figure above
+assumes an ideal supply at the pads. Whatever drop the chip's bumps,
+package and its own M9 add comes on top, so the chip must either hold its
+share to the margin left under 3% (@@MARGIN@@) or the budget must be split
+between the levels before the figure is judged again.
+
+What is an estimate
+-------------------
+
+- Every arc and path through a bank: the bank's view is typical only, and
+  the constraints derate its delays by 10% each way at every corner, in
+  place of the 5% that the cells get.
+- Power and supply drop: the banks count 4 mW each under the workload.
+- The drop: an ideal supply at the bump pads, at the phase above.
+
+What stays open
+---------------
+
+@@OPEN@@

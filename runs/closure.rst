@@ -201,3 +201,26 @@ stopped three times, as before, and routed clean in its fourth attempt::
 
 Each stopped attempt took about six minutes (database, global route and
 the first two minutes of the detailed route); the clean one took 25.
+
+Round 2 on the clean route (18e7afa)
+------------------------------------
+
+With the scan nets held, round 2 started from the extracted round-1 route
+at -22.9 ps and -0.65 ns at SS (211d9f5: -65.0 ps and -22.3 ns; 9bec7d5:
+-24.5 ps and -1.15 ns), with hold -10.3 ps at FF on the rerouted nets::
+
+   start slow: setup WNS -22.9 ps TNS -648.1 ps, hold WNS 7.6 ps TNS 0.0 ps
+   start fast: setup WNS 228.6 ps TNS 0.0 ps, hold WNS -10.3 ps TNS -22.8 ps
+   ECO: 41 cells swapped to SLVT on failing paths
+   ECO: 3 cells swapped to RVT on failing hold paths
+   ECO: worst port register 41.8 ps from the mean (u_assign.wptr_q[8][0]$_SDFFCE_PN0P_/CLK at slow)
+   ECO: 1 clock leaves split
+   placed slow: setup WNS 3.2 ps TNS 0.0 ps, hold WNS 19.7 ps TNS 0.0 ps
+   placed fast: setup WNS 228.6 ps TNS 0.0 ps, hold WNS 5.0 ps TNS 0.0 ps
+
+Its route (274 nets) ran in one attempt, with no stop, and ended clean::
+
+   [INFO DRT-0199]   Number of violations = 2700.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO: 0 router markers left
