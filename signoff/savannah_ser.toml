@@ -23,6 +23,19 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# Hand-off views committed under views/ by 'make commit-views', and written again by 'make views'
+[[rebuilt]]
+committed = "views/savannah_ser.lef"
+built = "build/savannah_ser/views/savannah_ser.lef"
+
+[[rebuilt]]
+committed = "views/savannah_ser_slow.lib"
+built = "build/savannah_ser/views/savannah_ser_slow.lib"
+
+[[rebuilt]]
+committed = "views/savannah_ser_fast.lib"
+built = "build/savannah_ser/views/savannah_ser_fast.lib"
+
 [power]
 workload = "test=workload"
 
