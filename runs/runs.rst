@@ -519,3 +519,23 @@ counts the detailed router's markers.
      - 0 after 8 passes
      - 
      - ``closure.rst``
+   * - ECO route with retries in the stopped session (scan nets held)
+     - 22e12c3, flow 3dadd69
+     - first ECO round's route, stopped
+     - 
+     - 
+     - 
+     - 
+     - 4,598 from the sixth pass to the twentieth (stale router state after three DRT-1231 retries)
+     - 
+     - ``closure.rst``
+   * - whole sign-off run, each route attempt in a fresh session
+     - 22e12c3, flow 18e7afa
+     - both ECO routes, third round, fill, views, sign-off OPEN (slack only)
+     - -11.4 (sign-off, 9 endpoints)
+     - -0.026
+     - -0.3 at FF (sign-off, 1 scan input endpoint)
+     - 
+     - 0 (router, both rounds and final)
+     - 
+     - ``closure.rst``, ``signoff.rst``
