@@ -4,9 +4,10 @@ Integration notes
 These notes are for the chip team that places Savannah-SER 144 times, once
 in each streaming multiprocessor. The block is flat, has one core clock and
 one fabric clock, and draws its supply from the chip's bump array on its
-own M9. Figures below name the layout and the run that gave them
-(@@RUN@@); figures that rest on the bank macros' typical-only timing view
-or on the specification's 4 mW a bank are marked as estimates.
+own M9. Figures below come from the layout of flow 18e7afa and its whole
+sign-off run (``runs/signoff.rst``); figures that rest on the bank macros'
+typical-only timing view or on the specification's 4 mW a bank are marked
+as estimates.
 
 Views
 -----
@@ -48,7 +49,8 @@ arcs carry no port driver or load of ours. Its setup, hold and
 clock-to-output figures include the clock insertion delay from the ``clk``
 and ``hclk`` pins. A model carries only the latest clock-to-output, which a
 hold check at the top takes too: the earliest output runs earlier than that
-(@@EARLIEST@@, ``runs/views.rst``), so hold at the top must keep that margin.
+(on the layout of flow 18e7afa up to 28.5 ps at SS and 14.4 ps at FF, on
+``out_beat``; ``runs/views.rst``), so hold at the top must keep that margin.
 Arcs through a bank rest on the bank's typical-only view and are estimates.
 ``scripts/check_views.tcl`` reads the LEF back in OpenROAD and each Liberty
 model in OpenSTA, and compares the models' setup, hold and clock-to-output
@@ -57,13 +59,51 @@ with the layout's own timing at the same corner (``make check-views``).
 Pins by edge
 ------------
 
-All signal pins are on M4 to M6 (@@RUN@@, ``make integration-figures``;
-positions in um from the outline's south-west corner, along the edge):
+All signal pins are on M4 to M6 (the layout of flow 18e7afa,
+``make integration-figures``; positions in um from the outline's south-west corner, along the edge):
 
-@@PINS@@
+================== ====== ======== ==================
+Edge and port      Pins   Layers   Position (um)
+================== ====== ======== ==================
+south              107
+``rst_n``          1      M5       42.16
+``hresetn``        1      M5       42.59
+``hclk``           1      M5       43.02
+``hsel``           1      M5       43.50
+``hwrite``         1      M5       43.93
+``hready``         1      M5       44.41
+``htrans``         2      M5       44.84 to 45.32
+``hsize``          3      M5       45.76 to 46.67
+``haddr``          12     M5       47.10 to 52.09
+``hwdata``         32     M5       52.52 to 66.54
+``hreadyout``      1      M5       66.97
+``hresp``          1      M5       67.45
+``hrdata``         32     M5       67.88 to 81.90
+``clk``            1      M5       86.12
+``scan_en``        1      M5       121.64
+``scan_in``        8      M5       122.17 to 125.92
+``scan_out``       8      M5       126.44 to 130.14
+west               684
+``in_lane_valid``  8      M4,M6    2.08 to 99.79
+``in_key``         128    M4,M6    2.26 to 102.42
+``in_hint``        32     M4,M6    4.88 to 103.06
+``in_record``      512    M4,M6    5.52 to 113.49
+``in_valid``       1      M4       57.52
+``in_ready``       1      M6       57.68
+``in_last``        1      M4       57.85
+``in_window_end``  1      M6       58.00
+east               565
+``out_record``     512    M4,M6    2.08 to 113.48
+``out_valid``      1      M4       52.67
+``out_ready``      1      M6       52.82
+``out_last``       1      M4       53.05
+``out_beat``       2      M4,M6    53.26 to 53.44
+``out_key``        16     M4,M6    53.65 to 56.60
+``out_mask``       32     M4,M6    56.78 to 62.89
+================== ====== ======== ==================
 
 No signal pin lies on the north edge. The supply pins are the M9 straps
-(see Supply).
+(see Power and supply drop).
 
 Port budgets and modes
 ----------------------
@@ -107,11 +147,20 @@ chip must deliver our clock pin at the latency that it assumes for the
 staging and dispatch registers less our mean insertion delay below.
 
 Insertion delay from the clock pin to the sinks, on the final layout's
-extracted wires, each corner in a session of its own (@@RUN@@,
-``make integration-figures``; each sink's figure is the mean of its early
+extracted wires, each corner in a session of its own (the layout of flow
+18e7afa, ``make integration-figures``; each sink's figure is the mean of its early
 and late latency, as sign-off measures it; ps):
 
-@@INSERTION@@
+======== ======== ========== ======= ======== ======== ========
+Corner   Clock    Sinks      Count   Min      Mean     Max
+======== ======== ========== ======= ======== ======== ========
+SS       clk      registers  9680    188.6    249.9    295.0
+SS       clk      banks      8       243.4    250.3    262.1
+SS       hclk     registers  77      61.7     63.5     65.2
+FF       clk      registers  9680    121.5    165.5    201.4
+FF       clk      banks      8       159.6    164.9    173.8
+FF       hclk     registers  77      38.2     40.2     42.1
+======== ======== ========== ======= ======== ======== ========
 
 The banks' clock pins are sinks of the register tree. Their figures rest on
 the bank's typical-only view of its clock pin capacitance and are
@@ -144,33 +193,52 @@ Eight chains, stitched by location after placement, every flop a scan flop
 (``SDFHx1``, which has only an inverted output, so each flop inverts the
 shifted bit):
 
-======= ======== ======== ================ =================
-Chain   Clock    Flops    Input            Output
-======= ======== ======== ================ =================
-@@CHAINS@@
-======= ======== ======== ================ =================
+======= ======== ======== ================ ================ =========
+Chain   Clock    Flops    Input            Output           Inverts
+======= ======== ======== ================ ================ =========
+0       ``clk``  1,382    ``scan_in[0]``    ``scan_out[0]``   no
+1       ``clk``  1,383    ``scan_in[1]``    ``scan_out[1]``   yes
+2       ``clk``  1,383    ``scan_in[2]``    ``scan_out[2]``   yes
+3       ``clk``  1,383    ``scan_in[3]``    ``scan_out[3]``   yes
+4       ``clk``  1,383    ``scan_in[4]``    ``scan_out[4]``   yes
+5       ``clk``  1,383    ``scan_in[5]``    ``scan_out[5]``   yes
+6       ``clk``  1,383    ``scan_in[6]``    ``scan_out[6]``   yes
+7       ``hclk`` 77       ``scan_in[7]``    ``scan_out[7]``   yes
+======= ======== ======== ================ ================ =========
 
 ``scan_en`` is 0 in functional operation and 1 while shifting; it opens
 every clock gate. Shift is signed off in the ``shift`` mode at 100 MHz on
 both clocks with 2.0 ns on the scan ports. ``scripts/scan_shift_sim``
 traces each chain in the final netlist and shifts a pattern through all
-eight (@@SCAN@@). No chain crosses from one clock to the other, so the two clocks may shift
+eight (the layout of flow 18e7afa: 8 chains, 0 bits wrong). A chain inverts the shifted bit when it holds an odd number of flops. No chain crosses from one clock to the other, so the two clocks may shift
 without a fixed phase between them.
 
 Power and supply drop
 ---------------------
 
 Under the workload (every lane valid, keys over all buckets, random
-records, egress draining), at TT and 1.0 GHz, sign-off reads @@POWER@@
-(@@RUN@@). The banks count 4 mW each under the workload, as the
+records, egress draining), at TT and 1.0 GHz, sign-off reads 114.2 mW
+on the layout of flow 18e7afa: 76.9 mW in the banks, 7.7 mW in the clock tree, and 1.32 mW of
+leakage, all at TT. The banks count 4 mW each under the workload, as the
 specification sets, since their model carries no power: every power and
 drop figure is an estimate for that reason.
 
 The static drop at 1.25 times the workload's power, from sign-off's own
 voltage files on the final layout, per rail (``scripts/ir_map.py``;
-pictures ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``, estimates):
+pictures ``runs/ir_estimate_VDD.png`` and ``runs/ir_estimate_VSS.png``;
+estimates):
 
-@@IR@@
+===== ============================== =========================== =======
+Rail  Worst drop                     Where (um from the outline) Mean
+===== ============================== =========================== =======
+VDD   16.9 mV, 2.41% of 0.7 V        (3.7, 15.4), a clock buffer  4.2 mV
+                                     at the west edge
+VSS   16.4 mV, 2.34% of 0.7 V        (149.8, 112.3), the clock    4.2 mV
+                                     buffer of bank 7
+===== ============================== =========================== =======
+
+Sign-off's own figure at the workload's power is 1.93% on VDD and 1.87% on
+VSS, against the specification's 2.4% there.
 
 The bumps form one 50 um array over the chip with VDD and VSS alternating
 as a checkerboard, and each landing pad is 25 um square on M9. The chip
@@ -186,8 +254,9 @@ The limit of 3% of 0.7 V at 1.25 times the workload's power is taken here
 as the whole budget, analysed from the bump pads down: the figure above
 assumes an ideal supply at the pads. Whatever drop the chip's bumps,
 package and its own M9 add comes on top, so the chip must either hold its
-share to the margin left under 3% (@@MARGIN@@) or the budget must be split
-between the levels before the figure is judged again.
+share to the margin left under 3% (0.6% of 0.7 V, 4.1 mV, on the worse
+rail at 1.25 times the workload), or the budget must be split between the
+levels before the figure is judged again.
 
 What is an estimate
 -------------------
@@ -201,4 +270,13 @@ What is an estimate
 What stays open
 ---------------
 
-@@OPEN@@
+- Setup at SS in ``func`` misses by 11.4 ps at 9 of 20,228 endpoints
+  (from ``u_flush.full_q[11]`` into ``u_flush.full_q[5]``), and hold at FF
+  by 0.3 ps at one scan input (``u_egress.read_data[42]``), so this layout
+  is not signed off. The views above are those of this layout, and a new
+  layout replaces them.
+- The slow model's clock-to-output of ``out_beat[1]`` reads 3.1 ps earlier
+  than the layout's, over the read-back's bound of 3.0 ps
+  (``runs/views.rst``); every other compared figure is within its bound.
+- The drop pictures carry no legend or estimate mark of their own; the
+  estimate is marked in their file names and wherever they are cited.
