@@ -1,6 +1,58 @@
 Whole sign-off runs
 ===================
 
+Run of 18e7afa
+--------------
+
+``make signoff SIGNOFF_CORES=12`` on the build folder of the 211d9f5 run
+(RTL 22e12c3): the first ECO round's route, the second round, its route,
+the third round, fill, GDS, views and sign-off ran again, since the route
+stage changed (``closure.rst``). The run compared its figures with the
+committed ``signoff.csv`` of 9bec7d5.
+
+======================= ======== =============================================================
+Check                   Result   Figures and notes
+======================= ======== =============================================================
+28 checks               PASS     every check but slack; ``record`` passes 21 of 21 figures
+                                 within its 2%, setup and hold among them (within 0.02 ns)
+slack                   OPEN     setup at SS in ``func`` -11.427 ps at 9 of 20,228 endpoints,
+                                 -26.3 ps in all, from ``u_flush.full_q[11]`` into
+                                 ``u_flush.full_q[5]``; hold at FF -0.262 ps at one endpoint in
+                                 both modes, from ``u_egress.gen_entry[2].u_entry.q[74]`` into
+                                 the SI pin of ``u_egress.read_data[42]``; 33 of 36 items pass
+routing                 PASS     ``router_violations`` 0: no router marker in the final route
+======================= ======== =============================================================
+
+The verdict::
+
+    SIGNOFF OPEN savannah_ser (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``rebuilt`` entries were added after this run, from its views, and
+``signoff run --only rebuilt`` then passed 3 of 3 (the LEF equal, 0 entries
+of either model differing). The third round's own figures on its extracted
+wires read -11.4 ps and -0.3 ps, the same as sign-off's to a tenth of a
+picosecond.
+
+The failing setup path is logic-deep: 24 SLVT cells and 0.96 ns of data
+arrival from the launch clock pin, with the capture leaf (112, LVT) 3.6 ps
+behind the launch leaf (113) at SS. Neither the tree nor the
+threshold-voltage round can take 11 ps out of it, and the cell-changing
+rounds did not see it fail (round 2 ended at +3.2 ps on its estimates).
+
+Other figures: power 114.23 mW (banks 76.9, clock 7.7, leakage 1.32),
+drop 1.93% on VDD and 1.87% on VSS at the workload's power, cell area
+9,493.4 um2, 65,254 placed cells, wire length 605,679 um, port registers
+within 45.1 ps of the mean clock arrival at SS (bound 50), clock slew
+48.0 ps at TT (bound 60). The audits took 2,031 s.
+
+The own checks on the same layout: ``check-targets`` passed (SLVT 23.2%,
+15,143 of 65,254 cells; ``clk`` insertion 317.8 ps at SS, banks 280.7 ps);
+``scan-shift`` passed on 8 chains; ``x-check`` passed 2,000 cycles;
+``ir-map`` read 2.41% on VDD and 2.34% on VSS at 1.25 times the workload,
+against 3.0%; ``check-views`` FAILED on one figure, the slow model's
+clock-to-output of ``out_beat[1]`` rise, 3.10 ps from the layout's against
+its bound of 3.0 ps (``views.rst``).
+
 Run of 9bec7d5
 --------------
 

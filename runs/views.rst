@@ -109,3 +109,25 @@ capacitances, loads and input slews other than the SDC's, and ``clk``,
 no figure. The shift mode has no model, and the two SDC files were written
 but not read back. No top has routed to the abstract yet, and the GDS copy
 was not made in this trial.
+
+Views of the 18e7afa layout
+---------------------------
+
+``make views`` ran within the whole run of 18e7afa, and
+``scripts/check_views.tcl`` after it. The abstract, the supply pins and the
+netlist passed as before, and setup and hold at the input registers equal
+the layout's at both corners. One clock-to-output figure of the slow model
+lies past the bound, so the check fails::
+
+    FAIL slow clock-to-output: 1214 figures of 607 ports, worst difference 3.10 ps (out_beat[1] rise against clk rise), bound 3.0 ps, 1 wrong, 0 through a bank
+      out_beat[1] rise against clk rise: model 439.82 ps, layout 442.92 ps
+    PASS fast clock-to-output: 1214 figures of 607 ports, worst difference 2.68 ps (out_beat[1] fall against clk rise), bound 3.0 ps, 0 wrong, 0 through a bank
+    NOT COMPARED slow: earliest clock-to-output, which the model does not carry; the layout's is up to 28.5 ps earlier (out_beat[1] fall)
+    NOT COMPARED fast: earliest clock-to-output, which the model does not carry; the layout's is up to 14.4 ps earlier (out_beat[0] fall)
+
+The model runs early, as the lumped-load table does against a load at the
+far end of a long wire; the bound was set from the 9bec7d5 layout's 2.40 ps
+and is left as it is. The miss is listed in the README. The LEF and both
+models of this layout are committed under ``views/`` and sign-off's
+``rebuilt`` check passed on them (3 of 3).
+
