@@ -34,8 +34,9 @@ wires read -11.4 ps and -0.3 ps, the same as sign-off's to a tenth of a
 picosecond.
 
 The failing setup path is logic-deep: 24 SLVT cells and 0.96 ns of data
-arrival from the launch clock pin, with the capture leaf (112, LVT) 3.6 ps
-behind the launch leaf (113) at SS. Neither the tree nor the
+arrival from the launch clock pin, and the capture leaf (112, LVT) reaches
+its register 3.4 ps before the launch leaf (113) reaches its own, after
+the common path's credit. Neither the tree nor the
 threshold-voltage round can take 11 ps out of it, and the cell-changing
 rounds did not see it fail (round 2 ended at +3.2 ps on its estimates).
 
