@@ -493,3 +493,27 @@ leaf 109 against 249.7 ps on leaf 111, before the uncertainty and the
 pessimism credit). Delaying leaf 111 gained 3.3 ps there but lost more on
 the paths that it launches, and was undone. What remains needs new cells
 or sizes, and so a route.
+
+Why three rounds stand (flow 18e7afa)
+-------------------------------------
+
+What earlier stages should do has moved back into them: the scan inputs'
+port buffers into stitching, the early port registers' delay and the
+loop buses' stragglers into the clock tree stage. The rounds of the 18e7afa
+run did this, each for a reason that the stage before it cannot see:
+
+- Round 1 works on the first extracted wires. Setup at SS reads about
+  45 ps worse there than on the route stage's global routes (-44.8 ps
+  against -18.6 ps after repair), the gap that ``estimates.rst`` measured.
+  It swapped threshold voltages, put four bucket-table key registers on
+  buffers of their own (useful skew), split one slow leaf, and resized or
+  added 102 cells; it delayed no port register, since the tree stage had.
+- Round 2 works on round 1's extracted route, whose new nets round 1 could
+  only estimate: it started at -22.9 ps at SS and -10.3 ps of hold at FF,
+  and ended its placement at +3.2 ps with hold met.
+- Round 3 swaps threshold voltages only, so no wire changes: it took the
+  extracted result of round 2 from -16.5 ps to -11.4 ps. A fourth round
+  with cells would need another route.
+
+Each route now runs clean (0 markers in both rounds), each attempt in a
+session of its own (``closure.rst``).
