@@ -50,10 +50,15 @@ Command               What it does
 ``make record``       a sign-off run that writes its figures to ``runs/signoff.csv``, after
                       a change that moves them (``RECORD_ONLY`` names the checks to renew)
 ``make views``        the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC
+``make commit-views`` copies the LEF and the two Liberty models into ``views/``, which
+                      sign-off's ``rebuilt`` check compares with the rebuilt ones
 ``make model``        the Murphi protocol models (outside CI)
 ``make check-cases``  each of the project's own checks on its bad input from
                       ``tests/cases``, where it must fail (needs the final netlist)
 ===================== =====================================================================
+
+``make integration-figures`` measures the clock insertion delay at SS and
+FF and lists the pins by edge, for the integration notes.
 
 The block is flat, so the flat timing across a hierarchy that the
 specification asks of a partitioned design does not apply: sign-off times

@@ -9,24 +9,22 @@ a beat. It is one flat ASAP7 block at 1.0 GHz, with its registers behind a
 
 ![layout](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit 22e12c3. The best
-whole `make signoff` run so far, on flow 9bec7d5, ended **SIGNOFF OPEN**
-with 27 checks passed and only slack open: setup at SS misses by 3.8 ps
-at 4 of 20,228 endpoints, and hold passes at every corner in both modes
-(`runs/signoff.rst`). The project's own checks passed on that layout.
-Flow 211d9f5 moves the work that the first ECO round did on the clock
-tree into the clock tree stage, and buffers the scan inputs when the
-chains are stitched. On its own global route, setup after repair is
--18.6 ps and -0.79 ns in all, against -26.6 ps and -2.3 ns on 9bec7d5,
-with no overflow. Its first ECO round's route now reroutes the scan nets
-near the changes, which cost the second round 40 ps of starting slack
-(`runs/closure.rst`); its later rounds and sign-off run are not finished.
+**Status: not signed off.** The RTL is frozen at commit 22e12c3. The
+latest whole `make signoff` run, on flow 18e7afa, ended **SIGNOFF OPEN**
+with 28 checks passed and only slack open: setup at SS misses by 11.4 ps
+at 9 of 20,228 endpoints, and hold at FF by 0.3 ps at one scan input
+(`runs/signoff.rst`). Its final route has no router marker, and the
+hand-off views of that layout are committed under `views/`. Of the
+project's own checks, four passed on that layout and the views' read-back
+failed on one figure (What is open). The best setup figure so far is
+-3.8 ps, on flow 9bec7d5, whose route kept four router markers.
 
 The figures below come from the runs named in the last column, on the
 commit given there, and `runs/` keeps a record of each (`runs/history.rst`
-for the earlier runs). The picture is the routed layout of 9bec7d5: banks
+for the earlier runs). The picture is the routed layout of 18e7afa: banks
 in orange, logic cells in blue, supply straps on M5 to M7 in red and on M8
 and M9 in outline, and the pins on M4 to M6 in green along the edges.
+`doc/integration.rst` holds the notes for the chip team.
 Figures that rest on the bank macros' typical-only timing view or on the
 specification's 4 mW a bank are estimates.
 
@@ -41,18 +39,19 @@ specification's 4 mW a bank are estimates.
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (one more equivalent) | `signoff --only mutants` on 22e12c3; passed again in the whole run |
 | cells | about 50,000 (limit 100,000) | 57,491 at synthesis (9b150a1); 65,085 in the routed design without fill and taps | synthesis report; `scripts/check_targets.tcl` on 7a7bf3c |
 | outline | 1.5:1 at 52% starting utilisation | 170.10 x 113.40 um core, 52.1% | `scripts/check_floorplan.tcl` in CI (c745fa4) |
-| die area (goal in the locked limits) | at most 19,907 um2 | 19,906.4 um2 (172.26 x 115.56 um) | sign-off figure `die_area_um2` on 9bec7d5 |
+| die area (goal in the locked limits) | at most 19,907 um2 | 19,906.4 um2 (172.26 x 115.56 um) | sign-off figure `die_area_um2` on 18e7afa |
 | pins | ingress west, egress east, AHB, clocks and scan south, M4 to M6 | all 1,356 as specified | same, and `scripts/check_targets.tcl` on the routed design |
-| SLVT share | at most 35% of cells | 23.2% (15,136 of 65,249 cells) in the routed design | `scripts/check_targets.tcl` on 9bec7d5 |
-| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | -3.8 ps at 4 of 20,228 endpoints (-8.4 ps in all); **not met** | whole sign-off run on 9bec7d5, `runs/signoff.rst` |
+| SLVT share | at most 35% of cells | 23.2% (15,143 of 65,254 cells) in the routed design | `scripts/check_targets.tcl` on 18e7afa |
+| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | -11.4 ps at 9 of 20,228 endpoints (-26.3 ps in all); **not met** (best so far -3.8 ps on 9bec7d5) | whole sign-off run on 18e7afa, `runs/signoff.rst` |
 | fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +760.8 ps | whole sign-off run on 7a7bf3c, `timing/func/SS/setup.rpt` |
-| hold, FF | 10 ps uncertainty | met at FF, TT and SS in both modes | whole sign-off run on 9bec7d5 |
-| core insertion delay | at most 350 ps at SS, every sink | 316.7 ps on extracted wires, banks 276.0 ps | `scripts/check_targets.tcl` on 9bec7d5 |
-| static IR drop | 2.4% at workload power (3% at 1.25 times) | 2.40% at 1.25 times the workload (estimate: banks at 4 mW) | sign-off `ir` and `scripts/ir_map.py` on 9bec7d5 |
-| slew, capacitance, fanout | the kit's limits | met, clock slew included (60 ps at TT) | whole sign-off run on 9bec7d5 (`electrical`, `clocks`) |
-| power under the workload | (feeds the drop) | 114.2 mW, estimate with the banks at 4 mW | sign-off `power` on 9bec7d5 |
+| hold, FF | 10 ps uncertainty | -0.3 ps at FF at one scan input in both modes; **not met**; met at TT and SS | whole sign-off run on 18e7afa |
+| core insertion delay | at most 350 ps at SS, every sink | 317.8 ps on extracted wires, banks 280.7 ps; mean 249.9 ps | `scripts/check_targets.tcl`, `make integration-figures` on 18e7afa |
+| static IR drop | 2.4% at workload power (3% at 1.25 times) | 1.93% at the workload, 2.41% at 1.25 times (estimates: banks at 4 mW); maps `runs/ir_estimate_VDD.png`, `runs/ir_estimate_VSS.png` | sign-off `ir` and `scripts/ir_map.py` on 18e7afa |
+| slew, capacitance, fanout | the kit's limits | met; clock slew 48.0 ps against 60 ps at TT | whole sign-off run on 18e7afa (`electrical`, `clocks`) |
+| power under the workload | (feeds the drop) | 114.2 mW, estimate with the banks at 4 mW | sign-off `power` on 18e7afa |
 | signal layers | M1 to M7; M8 and M9 supply only | no signal above M7 | `scripts/check_targets.tcl` and sign-off `routing` on 7a7bf3c |
-| routing, DRC, LVS | no overflow, no DRC, clean LVS | sign-off's routing, DRC and LVS pass; the second ECO round's route leaves four router markers (What is open) | whole sign-off run on 9bec7d5, `runs/eco.rst` |
+| routing, DRC, LVS | no overflow, no DRC, clean LVS | sign-off's routing, DRC and LVS pass; no router marker in the final route | whole sign-off run on 18e7afa, `runs/closure.rst` |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all eight written; LEF and models committed in `views/` and equal to the rebuilt ones; read-back fails on one slow clock-to-output figure (3.10 ps against 3.0) | `make views`, `signoff --only rebuilt`, `scripts/check_views.tcl` on 18e7afa |
 | equivalence | final netlist equal to the RTL | final netlist equal to the synthesised one and to the RTL (2 of 31,419 compare points on 20,000 random cycles) | whole sign-off run on 7a7bf3c (`equiv`, `rtl`) |
 | gate-level simulation | the bench on both netlists | passes on the synthesised and final netlists; scan shift through all eight chains passes on the final netlist | sign-off `gatesim`, `scripts/scan_shift_sim` on 7a7bf3c |
 | port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` on the stitched placement, in CI (c745fa4) |
@@ -60,24 +59,23 @@ specification's 4 mW a bank are estimates.
 
 ## What is open
 
-- Setup at SS, on the whole sign-off run of 9bec7d5: -3.8 ps at 4 of
-  20,228 endpoints, from `u_match.m_hit[2][2]` into `u_match.m_hit[7][3]`,
-  which lost 16.4 ps to the clock because the two registers sat on
-  different branches of the tree. Flow 211d9f5 moves such registers at the
-  clock tree stage (flow 211d9f5, `runs/closure.rst`); its whole run has not finished.
-- The second round's route on 9bec7d5 leaves four router markers that
-  sign-off's DRC (on 44 of 216 windows), LVS and routing checks pass all
-  the same: three M4 end-of-line keep-outs at the B1 and B2 pins of one
-  OA222 cell, `_097602_`, and an M6 short between `u_bank_0.rd_data[12]`
-  and leaf 121 of `clk_regs` over `u_bank_5.u_ram`, 3 um from the split
-  buffer `clkbuf_eco2_0`. Split buffers now keep 3 um off the banks; the
-  marker count of the new flow's route is not known yet.
-- Three ECO rounds still stand after routing. The clock tree stage now
-  delays the early port registers and the stitching stage buffers the
-  scan inputs, which the first round did before; useful skew, slew,
-  splitting slow leaves and hold on rerouted nets remain in the rounds.
-- The hand-off views, the IR map by rail and the integration notes are
-  not yet made from a signed-off layout.
+- Setup at SS, on the whole sign-off run of 18e7afa: -11.4 ps at 9 of
+  20,228 endpoints, from `u_flush.full_q[11]` into `u_flush.full_q[5]`,
+  a path of 24 SLVT cells; hold at FF misses by 0.3 ps at the scan input
+  of `u_egress.read_data[42]`. The cell-changing ECO rounds ended with
+  setup met on their own estimates (+3.2 ps); the routed and extracted
+  result of the second round brought these paths back, and the third
+  round changes threshold voltages only (`runs/signoff.rst`,
+  `runs/eco.rst`). The pending list holds the item.
+- Three ECO rounds still stand after routing (`runs/eco.rst` gives the
+  reason for each).
+- The views' read-back (`scripts/check_views.tcl`) fails on one figure:
+  the slow model's clock-to-output of `out_beat[1]` is 3.10 ps earlier
+  than the layout's, against a bound of 3.0 ps (`runs/views.rst`).
+- The drop maps carry no legend or estimate mark inside the picture; their
+  file names and every citation mark them as estimates.
+- Release 1.0 waits for SIGNOFF PASS: no release run from a clean
+  checkout has been made.
 - In `shift` mode OpenSTA leaves the registers behind clock gates untimed,
   because an ICG with SE at 1 passes no rising edge there (about 2,700
   unconstrained endpoints in the placement report); sign-off times them.
