@@ -118,8 +118,33 @@ A supply net cannot be routed again, and the signal net beside it clears
 the marker, so the repair now leaves supply nets as they are and routes the
 signal nets of each marker again. The stage was restarted from its placed
 database with that change: the first attempt stopped on the same pin
-again, the second ended with the same 28 markers, and the marker repair,
-now past the VSS marker, was running when the session stopped.
-The first round's -37.4 ps compares with -22.9 ps at the start of the
-second round on 22e12c3, so this netlist will not close with the ECO rounds
-alone.
+again, the second ended with the same 28 markers, and two passes of the
+marker repair, now past the VSS marker, left all 28 (1 h 29 min for the
+stage on ten threads)::
+
+    ECO: 28 router markers on 18 nets
+    ECO: 28 router markers left
+
+Second ECO round
+----------------
+
+Timed on the first round's routed wires, the design had lost what the
+first round's repair had gained, and more:
+
+============================== ================ =================
+Step                           Setup at SS      Hold
+============================== ================ =================
+start                          -240.2 ps,       +0.3 ps at SS,
+                               -89.2 ns         -8.5 ps at FF
+after the threshold swaps      -193.5 ps, -46.6 ns
+placed, after repair           -55.1 ps, -7.40 ns +14.1 ps at SS,
+                                                +5.0 ps at FF
+============================== ================ =================
+
+The worst paths start at ``u_flush.drain_next_q[1]`` and end in the
+assign stage's write pointers and counts. They run through the buffers
+that the first round's repair split the loads with (``split31527``,
+``split31524``), whose routed wires carry 14 to 23 fF, so a 48 ps gate
+stage placed became a 139 ps slew routed. Each round repairs on placement
+estimates and loses more than it gained once the wires are routed, so the
+rounds do not converge on this netlist.

@@ -599,3 +599,23 @@ counts the detailed router's markers.
      - 0 (route); 28 (ECO round 1, second attempt)
      - 
      - ``layout_f3aa914.rst``
+   * - match stage's allocation cone, variant A (scratch tree)
+     - f3aa914 with ``ser_match`` rewritten, uncommitted
+     - placement and stitching; tree stage
+     - +14.7 (placement)
+     - 0
+     - 
+     - 
+     - 
+     - 10,195.8 at synthesis (53.1% starting utilisation, over the floorplan check)
+     - ``match_allocation_cone.rst``
+   * - match stage's allocation cone, variant B (scratch tree)
+     - f3aa914 with ``ser_match`` rewritten, uncommitted
+     - synthesis
+     - +136.7 (synthesis, no wires)
+     - 
+     - 
+     - 
+     - 
+     - 10,148.2 at synthesis
+     - ``match_allocation_cone.rst``
