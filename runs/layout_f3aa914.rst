@@ -148,3 +148,15 @@ that the first round's repair split the loads with (``split31527``,
 stage placed became a 139 ps slew routed. Each round repairs on placement
 estimates and loses more than it gained once the wires are routed, so the
 rounds do not converge on this netlist.
+
+The second round's route ended with 5 markers on 2 nets that two passes
+of the marker repair left (1 h 19 min on ten threads). On its extracted
+wires the third round, which swaps threshold voltages only, started at::
+
+    start slow: setup WNS -107.7 ps at 1277 endpoints, hold WNS 14.1 ps at 0 endpoints
+    start fast: setup WNS 198.9 ps at 0 endpoints, hold WNS -0.2 ps at 2 endpoints
+
+Its swaps are sized for a few picoseconds at a few endpoints, and at the
+end of the session it was still trying the clock buffers one at a time
+(77 tried in 45 minutes, the worst setup slack at -105.7 ps). No
+sign-off run was made on this layout.

@@ -599,9 +599,19 @@ counts the detailed router's markers.
      - 0 (route); 28 (ECO round 1, second attempt)
      - 
      - ``layout_f3aa914.rst``
+   * - new RTL, first ECO round's route, second round, third round started
+     - f3aa914, flow 669d1c3
+     - first and second ECO rounds routed; third round (threshold voltages) running at the session's end
+     - -240.2 (round 1 routed, extracted); -55.1 (round 2, placed); -107.7 at 1,277 endpoints (round 2 routed, extracted)
+     - -89.2; -7.40; -29.7 (after the third round's first swaps)
+     - -0.2 at FF (round 2 routed, 2 endpoints)
+     - 
+     - 28 (round 1, after two marker repairs); 5 (round 2)
+     - 
+     - ``layout_f3aa914.rst``
    * - match stage's allocation cone, variant A (scratch tree)
      - f3aa914 with ``ser_match`` rewritten, uncommitted
-     - placement and stitching; tree stage
+     - placement and stitching; tree stage stopped before its report, to free the cores
      - +14.7 (placement)
      - 0
      - 

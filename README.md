@@ -15,11 +15,16 @@ stage, so no bucket is evicted and `STATUS.DRAIN` reads 1 while the beat
 waits in the assign stage (`runs/window_end_request.rst`). Sign-off's
 function checks pass on it. Its layout, with the frozen outline, M8 pairs
 every 6 um and the drop judged at the worst of eight phases of the bump
-array, has been routed with no marker and is in the first ECO round
-(flow 669d1c3); no layout of this RTL has been through sign-off yet. Its
-netlist maps the match stage's loop 35 ps slower than that of 22e12c3, and
-setup at SS stood at -37.4 ps after the first ECO round's repair
-(`runs/layout_f3aa914.rst`).
+array, has been built through the second ECO round's route (flow 669d1c3)
+but has not been through sign-off. Its netlist maps the match stage's
+allocation cone 35 ps slower than that of 22e12c3 and places at -24.4 ps,
+and the ECO rounds do not converge on it: on the routed and extracted
+wires setup at SS stood at -100.6 ps after the detailed route, -240.2 ps
+after the first round and -107.7 ps at 1,277 endpoints after the second,
+which left 5 router markers (`runs/layout_f3aa914.rst`). A rewrite of the
+match stage's allocation cone places at +14.7 ps but grows the netlist
+past the floorplan's starting utilisation, so it is not in the tree yet
+(`runs/match_allocation_cone.rst`).
 
 The last whole `make signoff` run, on flow 18e7afa with the RTL of
 22e12c3, ended **SIGNOFF OPEN** with 28 checks passed and only slack open:
@@ -73,12 +78,15 @@ banks' power are estimates.
 - No layout of the RTL of f3aa914 has reached sign-off, and the figures in
   the table that come from a layout are those of 18e7afa on the RTL of
   22e12c3. The new netlist places at -24.4 ps where the old one places at
-  +16.1 ps with the same scripts, because ABC maps the match stage's loop
-  differently (123 against 158 ps of logic slack); its route is clean, and
-  the first ECO round reached -37.4 ps. Closing it needs a mapping of that
-  loop that does not swing with small changes elsewhere, more than further
-  ECO rounds. The clock insertion delay at the tree stage read 353.2 ps,
-  over the 350 ps limit.
+  +16.1 ps with the same scripts, because ABC maps the match stage's
+  allocation cone differently (123 against 158 ps of logic slack). Each
+  ECO round repairs on placement estimates and loses more once its
+  buffers are routed, so after two rounds setup at SS reads -107.7 ps on
+  extracted wires. The next layout needs a faster allocation cone within
+  the frozen outline's area: the one-hot rewrite of
+  `runs/match_allocation_cone.rst` gains the 40 ps at placement but
+  reads 53.1% starting utilisation against 52% within 0.5. The clock
+  insertion delay at the tree stage read 353.2 ps, over the 350 ps limit.
 - Static drop at the worst phase of the bump array (50 um east and 25 um
   north of the outline's centre, three pads a rail): 2.67% of 0.7 V at the
   workload's power in the placement estimate, against 2.4%, with M8 and M9
