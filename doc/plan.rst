@@ -69,6 +69,10 @@ registers. The lanes are compared with each other, the first lane of each
 distinct new key is its representative, and the new keys are ranked by
 their representatives' lane numbers. While the beat waits, its own openings
 are added to its hit matrix, so a beat never leaves M with a stale match.
+The buckets that the beat refers to are kept in a register of their own
+rather than ORed from the hit matrix, and each new key's bucket is selected
+one-hot from the list's entries, so the allocation path starts at a
+register and ends in the hit matrix without a decoder.
 
 The empty buckets and the eviction victim come from registers loaded one
 cycle earlier, so that the priority searches stay out of M's own path:

@@ -77,10 +77,12 @@ module ser_match #(
     logic [BUCKETS-1:0]               head_hit [LANES];
     logic [LANES-1:0]                 head_key_match [LANES];
     logic [LANES-1:0]                 head_new_hit;
-    logic [4:0]                       head_new_bucket [LANES];
     logic [BUCKETS-1:0]               head_hit_next [LANES];
     logic [LANES-1:0]                 head_hit_any_next;
     logic [LANES-1:0]                 head_first;
+    logic [BUCKETS-1:0]               head_table_hits;
+    logic [LANES-1:0]                 head_lane_match;
+    logic [BUCKETS-1:0]               head_hits;
 
     // New keys of the beat
     logic [LANES-1:0]                 lane_live;
@@ -100,15 +102,12 @@ module ser_match #(
     logic [15:0]                      rank_key [8];
     logic [15:0]                      evict_new_key;
     logic [15:0]                      entry_key [8];
-    logic [4:0]                       entry_bucket [8];
     logic                             evict_allowed;
     logic                             evict_fire;
-    logic [4:0]                       rep_bucket [LANES];
+    logic [BUCKETS-1:0]               rep_onehot [LANES];
     logic [LANES-1:0]                 rep_resolved;
     logic [LANES-1:0]                 lane_target_valid;
-    logic [4:0]                       lane_target [LANES];
     logic [BUCKETS-1:0]               lane_target_onehot [LANES];
-    logic [4:0]                       hit_bucket [LANES];
     logic                             all_resolved;
 
     // Ingress head compare
@@ -136,16 +135,33 @@ module ser_match #(
     always_comb begin
         for (int j = 0; j < LANES; j++) begin
             head_new_hit[j] = 1'b0;
-            head_new_bucket[j] = 5'd0;
             for (int i = 0; i < LANES; i++) begin
                 head_key_match[j][i] = beat_valid & beat_lane_valid[j] & m_valid & m_lane_valid[i] & (beat_key[j*16 +: 16] == m_key[i]);
                 head_new_hit[j] = head_new_hit[j] | (head_key_match[j][i] & rep_resolved[i]);
-                head_new_bucket[j] = head_new_bucket[j] | ({5{head_key_match[j][i] & new_first[i]}} & rep_bucket[i]);
             end
-            for (int b = 0; b < BUCKETS; b++) begin
-                head_hit_next[j][b] = (head_hit[j][b] & !key_write[b]) | (head_new_hit[j] & (head_new_bucket[j] == 5'(b)));
+            head_hit_next[j] = head_hit[j] & ~key_write;
+            for (int i = 0; i < LANES; i++) begin
+                head_hit_next[j] = head_hit_next[j] | ({BUCKETS{head_key_match[j][i] & rep_resolved[i]}} & rep_onehot[i]);
             end
             head_hit_any_next[j] = (|(head_hit[j] & ~key_write)) | head_new_hit[j];
+        end
+    end
+
+    // Buckets that the head beat will hit, as the OR of its rows above, but
+    // with the table compare ORed ahead of the write mask and the new keys
+    // taken by the lane of this stage's beat that they match.
+    always_comb begin
+        head_table_hits = '0;
+        for (int j = 0; j < LANES; j++) begin
+            head_table_hits = head_table_hits | head_hit[j];
+        end
+        head_hits = head_table_hits & ~key_write;
+        for (int i = 0; i < LANES; i++) begin
+            head_lane_match[i] = 1'b0;
+            for (int j = 0; j < LANES; j++) begin
+                head_lane_match[i] = head_lane_match[i] | head_key_match[j][i];
+            end
+            head_hits = head_hits | ({BUCKETS{head_lane_match[i] & rep_resolved[i]}} & rep_onehot[i]);
         end
     end
 
@@ -208,9 +224,19 @@ module ser_match #(
             new_rank[j] = new_total[2:0];
             new_total = new_total + {3'd0, new_first[j]};
         end
-        beat_hits = '0;
-        for (int j = 0; j < LANES; j++) begin
-            beat_hits = beat_hits | m_hit[j];
+    end
+
+    // Buckets that the beat hits
+    // Kept in a register of its own rather than as the OR of the hit matrix,
+    // because it starts the allocation cone. While the beat waits, the buckets
+    // it adds are exactly the ones written at this edge.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            beat_hits <= '0;
+        end else if (beat_ready) begin
+            beat_hits <= head_hits;
+        end else begin
+            beat_hits <= beat_hits | key_write;
         end
     end
 
@@ -273,10 +299,6 @@ module ser_match #(
     always_comb begin
         for (int e = 0; e < 8; e++) begin
             entry_key[e] = rank_key[usable_rank[e]];
-            entry_bucket[e] = 5'd0;
-            for (int b = 0; b < BUCKETS; b++) begin
-                entry_bucket[e] = entry_bucket[e] | ({5{entry[e][b]}} & 5'(b));
-            end
         end
         for (int b = 0; b < BUCKETS; b++) begin
             key_write[b] = evict_fire & victim_onehot[b];
@@ -291,14 +313,15 @@ module ser_match #(
     end
 
     // Bucket of each new key
+    // Kept one-hot, as the list and the victim are, so that the hit matrix
+    // takes it without a decoder behind a bucket number.
     always_comb begin
         for (int j = 0; j < LANES; j++) begin
-            rep_bucket[j] = 5'd0;
+            rep_onehot[j] = {BUCKETS{{1'b0, new_rank[j]} == usable_total}} & victim_onehot;
             for (int e = 0; e < 8; e++) begin
-                rep_bucket[j] = rep_bucket[j] | ({5{usable[e] & (usable_rank[e] == new_rank[j])}} & entry_bucket[e]);
-            end
-            if ({1'b0, new_rank[j]} == usable_total) begin
-                rep_bucket[j] = evict_bucket;
+                for (int b = e; b < BUCKETS; b++) begin
+                    rep_onehot[j][b] = rep_onehot[j][b] | (usable[e] & (usable_rank[e] == new_rank[j]) & entry[e][b]);
+                end
             end
             rep_resolved[j] = new_first[j] & (({1'b0, new_rank[j]} < usable_total) | (({1'b0, new_rank[j]} == usable_total) & evict_allowed));
         end
@@ -308,15 +331,10 @@ module ser_match #(
     always_comb begin
         for (int j = 0; j < LANES; j++) begin
             lane_target_valid[j] = rep_resolved[j];
-            lane_target[j] = new_first[j] ? rep_bucket[j] : 5'd0;
+            lane_target_onehot[j] = {BUCKETS{rep_resolved[j]}} & rep_onehot[j];
             for (int i = 0; i < j; i++) begin
                 lane_target_valid[j] = lane_target_valid[j] | (m_same[i][j] & rep_resolved[i]);
-                lane_target[j] = lane_target[j] | ({5{m_same[i][j] & new_first[i]}} & rep_bucket[i]);
-            end
-            hit_bucket[j] = 5'd0;
-            for (int b = 0; b < BUCKETS; b++) begin
-                hit_bucket[j] = hit_bucket[j] | ({5{m_hit[j][b]}} & 5'(b));
-                lane_target_onehot[j][b] = lane_target_valid[j] & (lane_target[j] == 5'(b));
+                lane_target_onehot[j] = lane_target_onehot[j] | ({BUCKETS{m_same[i][j] & rep_resolved[i]}} & rep_onehot[i]);
             end
         end
     end
@@ -337,10 +355,16 @@ module ser_match #(
     end
 
     // Beat to the assign stage
+    // The bucket number is encoded from the one-hot bucket. The assign stage
+    // takes a beat only once every lane is resolved, so an unresolved lane's
+    // number is never used.
     always_comb begin
         for (int j = 0; j < LANES; j++) begin
             match_bucket_onehot[j*BUCKETS +: BUCKETS] = m_hit[j] | lane_target_onehot[j];
-            match_bucket[j*5 +: 5] = m_hit_any[j] ? hit_bucket[j] : lane_target[j];
+            match_bucket[j*5 +: 5] = 5'd0;
+            for (int b = 0; b < BUCKETS; b++) begin
+                match_bucket[j*5 +: 5] = match_bucket[j*5 +: 5] | ({5{match_bucket_onehot[j*BUCKETS + b]}} & 5'(b));
+            end
             match_same[j*8 +: 8] = m_same[j];
         end
     end
@@ -355,9 +379,12 @@ module ser_match #(
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!(|(key_write & referred)));
+            assert (beat_hits == (m_hit[0] | m_hit[1] | m_hit[2] | m_hit[3] | m_hit[4] | m_hit[5] | m_hit[6] | m_hit[7]));
             for (int j = 0; j < LANES; j++) begin
                 assert (lane_live[j] | (m_hit[j] == '0));
                 assert ((m_hit[j] & (m_hit[j] - 1'b1)) == '0);
+                assert (!lane_target_valid[j] | ((lane_target_onehot[j] != '0) & ((lane_target_onehot[j] & (lane_target_onehot[j] - 1'b1)) == '0)));
+                assert (!lane_target_valid[j] | !m_hit_any[j]);
                 assert (m_hit_any[j] == (m_hit[j] != '0));
                 for (int b = 0; b < BUCKETS; b++) begin
                     assert (!(lane_live[j] & m_hit[j][b]) | (table_valid[b] & (table_key[b*16 +: 16] == m_key[j])));

@@ -6,11 +6,11 @@ The netlist of f3aa914 placed at -24.4 ps where the old RTL placed at
 both start in the match stage's allocation cone, which every cycle runs
 from the hit matrix through the usable-entry count and the bucket selection
 back into the hit matrix, the beat-ready enable and the assign stage's
-input registers. We tried two rewrites of that cone in scratch copies of
+input registers. We tried three rewrites of that cone in scratch copies of
 the tree, with the bench built by Verilator with assertions on, and
-judged them at synthesis and at placement. Neither is in the tree yet,
-because both grow the netlist past the starting utilisation that
-``check-floorplan`` holds.
+judged them at synthesis and at placement. The first two grew the netlist
+past the starting utilisation that ``check-floorplan`` holds; the third
+fits and is now the RTL.
 
 Cause
 -----
@@ -35,7 +35,12 @@ key's bucket one-hot from the list's entries and the victim, and builds
 the head beat's next rows and ``beat_hits`` from those one-hot buckets.
 The binary selection stays for ``match_bucket``. Variant B is A with the
 binary selection removed, ``match_bucket`` encoded from the one-hot
-bucket. Both pass all twelve bench runs with assertions on, and A passes
+bucket. Variant C is B with the list's trim applied to the one-hot
+selection: entry ``e`` of the list can only hold bucket ``e`` or a higher
+one, as the key-write logic already assumed, so the lower buckets' terms
+are left out. All three pass the twelve bench runs with assertions on
+(among them that ``beat_hits`` equals the OR of the hit matrix and that a
+resolved lane's one-hot bucket has exactly one bit), and A and C pass
 sign-off's function checks (bench 16 of 16, coverage, mutants).
 
 Figures
@@ -51,6 +56,7 @@ Netlist      Cells      Area (um2)   Synthesis slack   Placement
 f3aa914      57,938     10,035.6     +123.2 ps         -24.4 ps
 variant A    59,046     10,195.8     +166.2 ps         +14.7 ps
 variant B    58,705     10,148.2     +136.7 ps         not run
+variant C    57,917     10,074.8     +153.6 ps         +21.2 ps
 ============ ========== ============ ================= =============
 
 Variant A's placement met setup with no negative slack; its worst path runs
@@ -63,7 +69,16 @@ within 0.5 that ``check-floorplan`` holds on the frozen outline::
 
 B saves a third of A's growth and gives back most of its slack. The
 one-hot forms cost area because each of the eight lanes gets a 16-bit
-AND-OR tree where the binary form had a 5-bit one. The next attempt keeps
-the register for ``beat_hits`` and the one-hot path into the hit matrix,
-and must come in at no more than about 10,080 um2 at synthesis. Until
-then the flow runs the netlist of f3aa914.
+AND-OR tree where the binary form had a 5-bit one, and the trim takes back
+most of it. C reads 52.47% at the floorplan (10,120.4 um2 of cells and
+banks on the frozen core), and ``check-floorplan`` passes. At synthesis
+its worst paths are the assign stage's loop (``u_assign.waiting`` into the
+write pointers and counts, +153.6 ps), and no match-stage path is among
+the 40 worst. After the placement stage's repair it met setup with no
+negative slack, the worst path from ``u_match.m_valid`` into the key
+table's write register::
+
+    worst slack max 21.2
+    tns max 0.0
+
+C is the RTL from this commit on. Its layout has not gone past placement.

@@ -629,3 +629,13 @@ counts the detailed router's markers.
      - 
      - 10,148.2 at synthesis
      - ``match_allocation_cone.rst``
+   * - match stage's allocation cone, variant C (scratch tree, then the RTL)
+     - f3aa914 with ``ser_match`` rewritten and trimmed
+     - placement and stitching
+     - +21.2 (placement)
+     - 0
+     - 
+     - 
+     - 
+     - 10,074.8 at synthesis (52.47% starting utilisation)
+     - ``match_allocation_cone.rst``
