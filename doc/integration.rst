@@ -5,7 +5,9 @@ These notes are for the chip team that places Savannah-SER 144 times, once
 in each streaming multiprocessor. The block is flat, has one core clock and
 one fabric clock, and draws its supply from the chip's bump array on its
 own M9. Figures below come from the layout of flow 18e7afa and its whole
-sign-off run (``runs/signoff.rst``); figures that rest on the bank macros'
+sign-off run (``runs/signoff.rst``), except the static drop, which comes
+from the layout of flow 669d1c3, whose views are the ones committed under
+``views/``; figures that rest on the bank macros'
 typical-only timing view or on the banks' power are marked as estimates.
 
 Views
@@ -228,34 +230,34 @@ Every power and drop figure rests on the banks' figures and is an
 estimate.
 
 The static drop at 1.25 times the workload's power, from sign-off's own
-voltage files on the final layout, per rail (``scripts/ir_map.py``;
-pictures ``runs/ir_estimate_VDD.png`` and ``runs/ir_estimate_VSS.png``;
-estimates):
+voltage files on the layout of flow 669d1c3 (RTL f3aa914), at the worst
+phase of the bump array (``scripts/ir_map.py``; pictures
+``runs/ir_estimate_VDD.png`` and ``runs/ir_estimate_VSS.png``; estimates):
 
 ===== ============================== =========================== =======
 Rail  Worst drop                     Where (um from the outline) Mean
 ===== ============================== =========================== =======
-VDD   16.9 mV, 2.41% of 0.7 V        (3.7, 15.4), a clock buffer  4.2 mV
-                                     at the west edge
-VSS   16.4 mV, 2.34% of 0.7 V        (149.8, 112.3), the clock    4.2 mV
+VDD   24.6 mV, 3.52% of 0.7 V        (10.3, 12.7), a hold buffer  6.4 mV
+                                     near the south-west corner
+VSS   23.4 mV, 3.35% of 0.7 V        (149.9, 112.9), the clock    7.0 mV
                                      buffer of bank 7
 ===== ============================== =========================== =======
 
-Sign-off's own figure at the workload's power is 1.93% on VDD and 1.87% on
-VSS, against the specification's 2.4% there.
+Sign-off's own figure at the workload's power is 2.81% on VDD and 2.68% on
+VSS, against the specification's 2.4% there, so the block misses its drop
+budget at this phase.
 
 The bumps form one 50 um array over the chip with VDD and VSS alternating
 as a checkerboard, and each landing pad is 25 um square on M9. The array
 can fall on each copy of the block at any phase. ``flow/scripts/bumps.tcl``
 writes the feed points of eight phases, shifts of 0, 25, 50 and 75 um east
 and of 0 and 25 um north of the outline's centre, where each rail's pads
-cross its M9 straps (``signoff/bumps/``). The figures above hold for one
-phase only, 25 um east and level with the centre with a VDD bump there,
-which puts six pads of each rail over the block. The phases 25 um north of
-the centre put three pads of each rail over it, and there the placement
-estimate of the grid now in the flow reads up to 2.67% at the workload's
-power, over the 2.4% limit (``runs/bump_phases.rst``). A different pitch or
-pad size moves the feed points and needs a new drop analysis.
+cross its M9 straps (``signoff/bumps/``). The figures above hold for the
+phase 50 um east and 25 um north of the centre, which puts three pads of
+each rail over the block and had the worst drop of the eight in the
+placement estimate. The other seven have not been run on a layout
+(``make ir-phases``). A different pitch or pad size moves the feed points
+and needs a new drop analysis.
 
 The limit of 3% of 0.7 V at 1.25 times the workload's power is taken here
 as the whole budget, analysed from the bump pads down: the figure above

@@ -12,103 +12,93 @@ a beat. It is one flat ASAP7 block at 1.0 GHz, with its registers behind a
 **Status: not signed off.** The RTL changed at commit f3aa914: a window
 end now requests its drain from the edge at which its beat leaves the match
 stage, so no bucket is evicted and `STATUS.DRAIN` reads 1 while the beat
-waits in the assign stage (`runs/window_end_request.rst`). Sign-off's
-function checks pass on it. Its layout, with the frozen outline, M8 pairs
-every 6 um and the drop judged at the worst of eight phases of the bump
-array, has been built through the second ECO round's route (flow 669d1c3)
-but has not been through sign-off. Its netlist maps the match stage's
-allocation cone 35 ps slower than that of 22e12c3 and places at -24.4 ps,
-and the ECO rounds do not converge on it: on the routed and extracted
-wires setup at SS stood at -100.6 ps after the detailed route, -240.2 ps
-after the first round and -107.7 ps at 1,277 endpoints after the second,
-which left 5 router markers (`runs/layout_f3aa914.rst`). A rewrite of the
-match stage's allocation cone places at +14.7 ps but grows the netlist
-past the floorplan's starting utilisation, so it is not in the tree yet
-(`runs/match_allocation_cone.rst`).
+waits in the assign stage (`runs/window_end_request.rst`). Its layout (flow
+669d1c3, the frozen outline, M8 pairs every 6 um) went through all three
+ECO rounds and a whole `make signoff` run, which ended **SIGNOFF FAIL**
+with 25 checks passed: setup at SS misses by 105.7 ps at 1,247 of 20,228
+endpoints, the static drop at the worst phase of the bump array misses
+(2.81% on VDD against 2.4%), six pins miss the slew limit by 4.6 ps, and
+the recorded figures of `runs/signoff.csv` (18e7afa) no longer match.
+Hold, clocks, DRC, LVS, routing, equivalence and the gate-level bench
+pass. Its netlist mapped the match stage's allocation cone 35 ps slower
+than that of 22e12c3, and the ECO rounds diverged on it
+(`runs/layout_f3aa914.rst`).
 
-The last whole `make signoff` run, on flow 18e7afa with the RTL of
-22e12c3, ended **SIGNOFF OPEN** with 28 checks passed and only slack open:
-setup at SS missed by 11.4 ps at 9 of 20,228 endpoints, and hold at FF by
-0.3 ps at one scan input (`runs/signoff.rst`). Its final route had no
-router marker, and the hand-off views committed under `views/` are those of
-that layout. Its drop was measured at one phase of the bump array only. At
-the worst phase the placement estimate of the current grid reads 2.67%
-against 2.4% (`runs/bump_phases.rst`).
+Commit f341160 rewrites that cone: the buckets that the beat refers to sit
+in a register of their own, and each new key's bucket is selected one-hot,
+so the netlist places at +21.2 ps with no negative slack, at 52.47%
+starting utilisation (`runs/match_allocation_cone.rst`). Sign-off's
+function checks pass on it. Its layout has not gone past placement, so
+the figures below that come from a layout are those of the RTL of
+f3aa914.
 
 The figures below come from the runs named in the last column, on the
 commit given there, and `runs/` keeps a record of each (`runs/history.rst`
-for the earlier runs). The picture is the routed layout of 18e7afa: banks
-in orange, logic cells in blue, supply straps on M5 to M7 in red and on M8
-and M9 in outline, and the pins on M4 to M6 in green along the edges.
-`doc/integration.rst` holds the notes for the chip team.
-Figures that rest on the bank macros' typical-only timing view or on the
-banks' power are estimates.
+for the earlier runs). The picture is the routed layout of flow 669d1c3
+(RTL f3aa914): banks in orange, logic cells in blue, supply straps on M5
+to M7 in red and on M8 and M9 in outline, and the pins on M4 to M6 in
+green along the edges. `doc/integration.rst` holds the notes for the chip
+team. Figures that rest on the bank macros' typical-only timing view or on
+the banks' power are estimates.
 
 ## Targets against results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| throughput under the workload | 8 threads a cycle each way (locked goal 7.9) | 7.997 in, 7.968 out | `signoff --only bench` on f3aa914, run `test=workload` |
+| throughput under the workload | 8 threads a cycle each way (locked goal 7.9) | 7.997 in, 7.968 out | `signoff --only bench` on f3aa914 and f341160, run `test=workload` |
 | completing beat to egress | at most 16 cycles | 11 | same, run `test=latency` |
 | one-key stream | 8 threads a cycle | 8.0 with warps on beat boundaries, 6.43 otherwise (stated in the interface) | same, run `test=one_key` |
-| coverage | 90% of lines and branches | 100% of lines and branches | `signoff --only coverage` on f3aa914 |
-| mutants | 85% of 30, 70% of 20 in control | 100% in all and in control | `signoff --only mutants` on f3aa914 |
-| cells | about 50,000 (limit 100,000) | 57,938 at synthesis (f3aa914); 65,085 in the routed design without fill and taps (7a7bf3c) | synthesis report; `scripts/check_targets.tcl` on 7a7bf3c |
-| outline | 1.5:1 at 52% starting utilisation | 170.10 x 113.40 um core, 52.1% | `scripts/check_floorplan.tcl` in CI (c745fa4) |
-| die area (goal in the locked limits) | at most 19,907 um2 | 19,906.4 um2 (172.26 x 115.56 um) | sign-off figure `die_area_um2` on 18e7afa |
+| coverage | 90% of lines and branches | 100% of lines and branches | `signoff --only coverage` on f3aa914 and f341160 |
+| mutants | 85% of 30, 70% of 20 in control | 100% in all and in control | `signoff --only mutants` on f3aa914 and f341160 |
+| cells | about 50,000 (limit 100,000) | 57,917 at synthesis (f341160); 57,930 at synthesis and 67,817 in the routed design with fill and taps (f3aa914) | synthesis report; sign-off `size` and `scripts/check_targets.tcl` on 669d1c3 |
+| outline | 1.5:1 at 52% starting utilisation | 170.10 x 113.40 um core, 52.47% on f341160 | `scripts/check_floorplan.tcl` in CI |
+| die area (goal in the locked limits) | at most 19,907 um2 | 19,906 um2 (172.26 x 115.56 um) | sign-off figure `die_area_um2`, whole sign-off run on 669d1c3 (RTL f3aa914) |
 | pins | ingress west, egress east, AHB, clocks and scan south, M4 to M6 | all 1,356 as specified | same, and `scripts/check_targets.tcl` on the routed design |
-| SLVT share | at most 35% of cells | 23.2% (15,143 of 65,254 cells) in the routed design | `scripts/check_targets.tcl` on 18e7afa |
-| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | -11.4 ps at 9 of 20,228 endpoints (-26.3 ps in all); **not met** (best so far -3.8 ps on 9bec7d5) | whole sign-off run on 18e7afa, `runs/signoff.rst` |
-| fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +760.8 ps | whole sign-off run on 7a7bf3c, `timing/func/SS/setup.rpt` |
-| hold, FF | 10 ps uncertainty | -0.3 ps at FF at one scan input in both modes; **not met**; met at TT and SS | whole sign-off run on 18e7afa |
-| core insertion delay | at most 350 ps at SS, every sink | 317.8 ps on extracted wires, banks 280.7 ps; mean 249.9 ps | `scripts/check_targets.tcl`, `make integration-figures` on 18e7afa |
-| static IR drop | 2.4% at workload power (3% at 1.25 times) | 1.93% at the workload, 2.41% at 1.25 times, at one phase of the bump array only (25 um east of the centre, six pads a rail); at the worst of eight phases (50 um east, 25 um north, three pads a rail) the placement estimate of the current grid reads 2.67% at the workload, **not met**. All estimates: banks at about 9.6 mW, Liberty clock-pin power plus 4 mW, so judged above the specification's power. Maps `runs/ir_estimate_VDD.png`, `runs/ir_estimate_VSS.png` (18e7afa, the one phase) | sign-off `ir` and `scripts/ir_map.py` on 18e7afa; `flow/scripts/ir.tcl` at placement on f3aa914 (`runs/bump_phases.rst`) |
-| slew, capacitance, fanout | the kit's limits | met; clock slew 48.0 ps against 60 ps at TT | whole sign-off run on 18e7afa (`electrical`, `clocks`) |
-| power under the workload | (feeds the drop) | 114.2 mW, estimate with each bank at its Liberty clock-pin power plus the specification's 4 mW (about 9.6 mW); about 69 mW at 4 mW a bank | sign-off `power` on 18e7afa |
-| signal layers | M1 to M7; M8 and M9 supply only | no signal above M7 | `scripts/check_targets.tcl` and sign-off `routing` on 7a7bf3c |
-| routing, DRC, LVS | no overflow, no DRC, clean LVS | sign-off's routing, DRC and LVS pass; no router marker in the final route | whole sign-off run on 18e7afa, `runs/closure.rst` |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all eight written; LEF and models committed in `views/` and equal to the rebuilt ones; read-back fails on one slow clock-to-output figure (3.10 ps against 3.0) | `make views`, `signoff --only rebuilt`, `scripts/check_views.tcl` on 18e7afa |
-| equivalence | final netlist equal to the RTL | final netlist equal to the synthesised one and to the RTL (2 of 31,419 compare points on 20,000 random cycles) | whole sign-off run on 7a7bf3c (`equiv`, `rtl`) |
-| gate-level simulation | the bench on both netlists | passes on the synthesised and final netlists; scan shift through all eight chains passes on the final netlist | sign-off `gatesim`, `scripts/scan_shift_sim` on 7a7bf3c |
+| SLVT share | at most 35% of cells | 28.7% (19,463 of 67,817 cells) in the routed design | `scripts/check_targets.tcl` on 669d1c3 |
+| core clock setup, SS, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | -105.7 ps at 1,247 of 20,228 endpoints (-27.35 ns in all), from `u_flush.full_q[4]` into `u_assign.unread_q[1][2]`; **not met** (best so far -3.8 ps on 9bec7d5, RTL 22e12c3) | whole sign-off run on 669d1c3 (RTL f3aa914), `runs/layout_f3aa914.rst` |
+| fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +804.2 ps | whole sign-off run on 669d1c3 (RTL f3aa914), `timing/func/SS/setup.rpt` |
+| hold, FF | 10 ps uncertainty | +1.6 ps, met at every corner in both modes | whole sign-off run on 669d1c3 (RTL f3aa914) |
+| core insertion delay | at most 350 ps at SS, every sink | 367.3 ps on extracted wires at `u_assign.hint_q[6][0]`, banks 309.1 ps; **not met** | `scripts/check_targets.tcl` on 669d1c3 (RTL f3aa914) |
+| static IR drop | 2.4% at workload power (3% at 1.25 times) | at the worst of eight phases of the bump array (50 um east and 25 um north of the outline's centre, three pads a rail): 2.81% on VDD and 2.68% on VSS at the workload, 3.52% and 3.35% at 1.25 times; **not met**. The other seven phases were not run on this layout (`make ir-phases`). All estimates: banks at about 9.6 mW, Liberty clock-pin power plus 4 mW, so judged above the specification's power. Maps `runs/ir_estimate_VDD.png`, `runs/ir_estimate_VSS.png` | sign-off `ir` and `scripts/ir_map.py` on 669d1c3 (RTL f3aa914) |
+| slew, capacitance, fanout | the kit's limits | slew **not met** at 6 data pins in both modes, worst 324.6 ps against 320 ps (`_096136_/B2`); capacitance met | whole sign-off run on 669d1c3 (RTL f3aa914) (`electrical`) |
+| power under the workload | (feeds the drop) | 115.2 mW, estimate with each bank at its Liberty clock-pin power plus the specification's 4 mW (about 9.6 mW); about 69 mW at 4 mW a bank | sign-off `power` on 669d1c3 |
+| signal layers | M1 to M7; M8 and M9 supply only | no signal above M7 | `scripts/check_targets.tcl` and sign-off `routing` on 669d1c3 |
+| routing, DRC, LVS | no overflow, no DRC, clean LVS | sign-off's routing, DRC and LVS pass; the last ECO route left 5 router markers on 2 nets | whole sign-off run on 669d1c3 (RTL f3aa914), `runs/layout_f3aa914.rst` |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all eight written; LEF and models committed in `views/` and equal to the rebuilt ones; the read-back was not run on this layout | `make views`, `signoff --only rebuilt` on 669d1c3 |
+| equivalence | final netlist equal to the RTL | final netlist equal to the synthesised one and to the RTL (2 of 31,419 compare points on 20,000 random cycles) | whole sign-off run on 669d1c3 (RTL f3aa914) (`equiv`, `rtl`) |
+| gate-level simulation | the bench on both netlists | passes on the synthesised and final netlists | whole sign-off run on 669d1c3 (RTL f3aa914) (`gatesim`) |
 | port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` on the stitched placement, in CI (c745fa4) |
-| crossings, structure | every crossing listed; no unread input | pass | whole sign-off run on 7a7bf3c |
+| crossings, structure | every crossing listed; no unread input | pass | whole sign-off run on 669d1c3 (RTL f3aa914) |
 
 ## What is open
 
-- No layout of the RTL of f3aa914 has reached sign-off, and the figures in
-  the table that come from a layout are those of 18e7afa on the RTL of
-  22e12c3. The new netlist places at -24.4 ps where the old one places at
-  +16.1 ps with the same scripts, because ABC maps the match stage's
-  allocation cone differently (123 against 158 ps of logic slack). Each
-  ECO round repairs on placement estimates and loses more once its
-  buffers are routed, so after two rounds setup at SS reads -107.7 ps on
-  extracted wires. The next layout needs a faster allocation cone within
-  the frozen outline's area: the one-hot rewrite of
-  `runs/match_allocation_cone.rst` gains the 40 ps at placement but
-  reads 53.1% starting utilisation against 52% within 0.5. The clock
-  insertion delay at the tree stage read 353.2 ps, over the 350 ps limit.
+- The RTL of f341160 has not been laid out past placement. Its layout must
+  be run to sign-off, with `make record` renewing `runs/signoff.csv`, whose
+  figures are still those of 18e7afa (sign-off's `record` check fails on
+  them until then).
+- Setup at SS on the layout of f3aa914: -105.7 ps at 1,247 endpoints, from
+  the flush controller's full queue into the assign stage's unread counts.
+  That netlist placed at -24.4 ps, and each ECO round lost more on routing
+  than it gained (`runs/layout_f3aa914.rst`). The pending list holds the
+  item.
 - Static drop at the worst phase of the bump array (50 um east and 25 um
-  north of the outline's centre, three pads a rail): 2.67% of 0.7 V at the
-  workload's power in the placement estimate, against 2.4%, with M8 and M9
-  at the deck's width and spacing limits (`runs/bump_phases.rst`). The
-  pending list holds the item.
-- Setup at SS, on the whole sign-off run of 18e7afa: -11.4 ps at 9 of
-  20,228 endpoints, from `u_flush.full_q[11]` into `u_flush.full_q[5]`,
-  a path of 24 SLVT cells; hold at FF misses by 0.3 ps at the scan input
-  of `u_egress.read_data[42]`. The cell-changing ECO rounds ended with
-  setup met on their own estimates (+3.2 ps); the routed and extracted
-  result of the second round brought these paths back, and the third
-  round changes threshold voltages only (`runs/signoff.rst`,
-  `runs/eco.rst`). The pending list holds the item.
+  north of the outline's centre, three pads a rail), on the layout of
+  f3aa914: 2.81% on VDD and 2.68% on VSS at the workload's power against
+  2.4%, with M8 and M9 at the deck's width and spacing limits
+  (`runs/bump_phases.rst`). The worst points are the clock buffers beside
+  the south-west pins and beside bank 7. The other seven phases have not
+  been run on a layout. The pending list holds the item.
+- Slew at SS: six data pins reach 324.6 ps against the kit's 320 ps on the
+  layout of f3aa914. The pending list holds the item.
+- Clock insertion delay at SS on the layout of f3aa914: 367.3 ps on
+  extracted wires against 350 ps (`scripts/check_targets.tcl`); the tree
+  stage had read 353.2 ps on estimated wires, at a counter register behind
+  its clock gate. How much of the rest the ECO rounds' clock-buffer swaps
+  added was not measured. The pending list holds the item.
 - Three ECO rounds still stand after routing (`runs/eco.rst` gives the
   reason for each).
-- The views' read-back (`scripts/check_views.tcl`) fails on one figure:
-  the slow model's clock-to-output of `out_beat[1]` is 3.10 ps earlier
-  than the layout's, against a bound of 3.0 ps (`runs/views.rst`).
-- The committed drop maps of 18e7afa carry no legend or estimate mark
-  inside the picture; `scripts/ir_map.py` now draws the scale, the worst
-  drop and the estimate mark under each map, and the maps of the next
-  layout will carry them.
+- The views' read-back (`scripts/check_views.tcl`) and the scan shift
+  simulation were not run on the layout of f3aa914.
 - Release 1.0 waits for SIGNOFF PASS: no release run from a clean
   checkout has been made.
 - In `shift` mode OpenSTA leaves the registers behind clock gates untimed,
