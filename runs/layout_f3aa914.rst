@@ -156,7 +156,42 @@ wires the third round, which swaps threshold voltages only, started at::
     start slow: setup WNS -107.7 ps at 1277 endpoints, hold WNS 14.1 ps at 0 endpoints
     start fast: setup WNS 198.9 ps at 0 endpoints, hold WNS -0.2 ps at 2 endpoints
 
-Its swaps are sized for a few picoseconds at a few endpoints, and at the
-end of the session it was still trying the clock buffers one at a time
-(77 tried in 45 minutes, the worst setup slack at -105.7 ps). No
-sign-off run was made on this layout.
+Its swaps are sized for a few picoseconds at a few endpoints, and here
+they moved the worst setup slack by 2 ps in 50 minutes::
+
+    end slow: setup WNS -105.7 ps at 1247 endpoints, hold WNS 14.1 ps at 0 endpoints
+
+Sign-off
+--------
+
+The layout went on through fill, the views and a whole sign-off run
+(``make signoff``, eight threads, 28 minutes), which ended::
+
+    SIGNOFF FAIL savannah_ser (not signed off): 25 passed; failed: electrical, rebuilt, record; open: ir, slack; not applicable: frozen, antenna, levels, faults
+
+============================ ======================================
+Check                        Result
+============================ ======================================
+``slack``                    setup at SS in func -105.7 ps at 1,247
+                             of 20,228 endpoints, -27.35 ns; hold
+                             +1.6 ps
+``ir``                       2.81% on VDD and 2.68% on VSS at the
+                             worst bump phase, against 2.4%
+``electrical``               six data pins at up to 324.6 ps of slew
+                             against 320 ps
+``rebuilt``                  the committed views were those of
+                             18e7afa; with this layout's views
+                             committed, ``--only rebuilt`` passes
+``record``                   cell area and setup slack differ from
+                             the figures of 18e7afa
+drc, lvs, routing, clocks,   pass
+equiv, rtl, gatesim, power
+============================ ======================================
+
+Of the project's own checks, ``check-targets`` fails on the clock
+insertion delay (367.3 ps at ``u_assign.hint_q[6][0]`` on extracted wires,
+against 350 ps) and passes SLVT share (28.7%), pins and layers;
+``ir-map`` fails at 1.25 times the workload (3.52% on VDD, 3.35% on VSS,
+against 3%); ``x-check`` was run on the RTL of f341160 and passes. The make run was stopped during the scan
+shift simulation, which was run again on its own, and the views'
+read-back was not run.

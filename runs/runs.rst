@@ -599,15 +599,25 @@ counts the detailed router's markers.
      - 0 (route); 28 (ECO round 1, second attempt)
      - 
      - ``layout_f3aa914.rst``
-   * - new RTL, first ECO round's route, second round, third round started
+   * - new RTL, first ECO round's route and second round
      - f3aa914, flow 669d1c3
-     - first and second ECO rounds routed; third round (threshold voltages) running at the session's end
+     - first and second ECO rounds routed
      - -240.2 (round 1 routed, extracted); -55.1 (round 2, placed); -107.7 at 1,277 endpoints (round 2 routed, extracted)
      - -89.2; -7.40; -29.7 (after the third round's first swaps)
      - -0.2 at FF (round 2 routed, 2 endpoints)
      - 
      - 28 (round 1, after two marker repairs); 5 (round 2)
      - 
+     - ``layout_f3aa914.rst``
+   * - whole sign-off run of the third ECO round's layout
+     - f3aa914, flow 669d1c3
+     - third ECO round, fill, views, sign-off FAIL (25 checks pass; electrical, rebuilt, record fail; ir, slack open)
+     - -105.7 (sign-off, 1,247 endpoints)
+     - -27.35
+     - +1.6 (sign-off)
+     - 
+     - 5 (router); sign-off DRC, LVS, routing pass
+     - 9,724.5
      - ``layout_f3aa914.rst``
    * - match stage's allocation cone, variant A (scratch tree)
      - f3aa914 with ``ser_match`` rewritten, uncommitted
