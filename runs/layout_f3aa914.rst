@@ -192,6 +192,8 @@ Of the project's own checks, ``check-targets`` fails on the clock
 insertion delay (367.3 ps at ``u_assign.hint_q[6][0]`` on extracted wires,
 against 350 ps) and passes SLVT share (28.7%), pins and layers;
 ``ir-map`` fails at 1.25 times the workload (3.52% on VDD, 3.35% on VSS,
-against 3%); ``x-check`` was run on the RTL of f341160 and passes. The make run was stopped during the scan
-shift simulation, which was run again on its own, and the views'
-read-back was not run.
+against 3%); ``x-check`` was run on the RTL of f341160 and passes. The make run
+was stopped during the scan shift simulation, and the rest was run on its
+own: the scan shift passes through all eight chains, and the views'
+read-back fails on the clock-to-output of ``out_beat[1]`` (4.03 ps at SS
+and 3.93 ps at FF against 3.0 ps).

@@ -18,7 +18,9 @@ ECO rounds and a whole `make signoff` run, which ended **SIGNOFF FAIL**
 with 25 checks passed: setup at SS misses by 105.7 ps at 1,247 of 20,228
 endpoints, the static drop at the worst phase of the bump array misses
 (2.81% on VDD against 2.4%), six pins miss the slew limit by 4.6 ps, and
-the recorded figures of `runs/signoff.csv` (18e7afa) no longer match.
+the recorded figures of `runs/signoff.csv` (18e7afa) no longer match. The
+project's own check reads 367.3 ps of clock insertion delay against
+350 ps.
 Hold, clocks, DRC, LVS, routing, equivalence and the gate-level bench
 pass. Its netlist mapped the match stage's allocation cone 35 ps slower
 than that of 22e12c3, and the ECO rounds diverged on it
@@ -64,9 +66,9 @@ the banks' power are estimates.
 | power under the workload | (feeds the drop) | 115.2 mW, estimate with each bank at its Liberty clock-pin power plus the specification's 4 mW (about 9.6 mW); about 69 mW at 4 mW a bank | sign-off `power` on 669d1c3 |
 | signal layers | M1 to M7; M8 and M9 supply only | no signal above M7 | `scripts/check_targets.tcl` and sign-off `routing` on 669d1c3 |
 | routing, DRC, LVS | no overflow, no DRC, clean LVS | sign-off's routing, DRC and LVS pass; the last ECO route left 5 router markers on 2 nets | whole sign-off run on 669d1c3 (RTL f3aa914), `runs/layout_f3aa914.rst` |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all eight written; LEF and models committed in `views/` and equal to the rebuilt ones; the read-back was not run on this layout | `make views`, `signoff --only rebuilt` on 669d1c3 |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all eight written; LEF and models committed in `views/` and equal to the rebuilt ones; read-back fails on the clock-to-output of `out_beat[1]` (4.03 ps against 3.0) | `make views`, `signoff --only rebuilt`, `scripts/check_views.tcl` on 669d1c3 |
 | equivalence | final netlist equal to the RTL | final netlist equal to the synthesised one and to the RTL (2 of 31,419 compare points on 20,000 random cycles) | whole sign-off run on 669d1c3 (RTL f3aa914) (`equiv`, `rtl`) |
-| gate-level simulation | the bench on both netlists | passes on the synthesised and final netlists | whole sign-off run on 669d1c3 (RTL f3aa914) (`gatesim`) |
+| gate-level simulation | the bench on both netlists | passes on the synthesised and final netlists; scan shift through all eight chains passes on the final netlist | whole sign-off run on 669d1c3 (RTL f3aa914) (`gatesim`), `scripts/scan_shift_sim` |
 | port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` on the stitched placement, in CI (c745fa4) |
 | crossings, structure | every crossing listed; no unread input | pass | whole sign-off run on 669d1c3 (RTL f3aa914) |
 
@@ -97,8 +99,10 @@ the banks' power are estimates.
   added was not measured. The pending list holds the item.
 - Three ECO rounds still stand after routing (`runs/eco.rst` gives the
   reason for each).
-- The views' read-back (`scripts/check_views.tcl`) and the scan shift
-  simulation were not run on the layout of f3aa914.
+- The views' read-back (`scripts/check_views.tcl`) fails on the
+  clock-to-output of `out_beat[1]`: the models differ from the layout by
+  4.03 ps at SS and 3.93 ps at FF, against a bound of 3.0 ps
+  (`runs/views.rst`).
 - Release 1.0 waits for SIGNOFF PASS: no release run from a clean
   checkout has been made.
 - In `shift` mode OpenSTA leaves the registers behind clock gates untimed,
