@@ -69,7 +69,7 @@ the banks' power are estimates.
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all eight written; LEF and models committed in `views/` and equal to the rebuilt ones; read-back fails on the clock-to-output of `out_beat[1]` (4.03 ps against 3.0) | `make views`, `signoff --only rebuilt`, `scripts/check_views.tcl` on 669d1c3 |
 | equivalence | final netlist equal to the RTL | final netlist equal to the synthesised one and to the RTL (2 of 31,419 compare points on 20,000 random cycles) | whole sign-off run on 669d1c3 (RTL f3aa914) (`equiv`, `rtl`) |
 | gate-level simulation | the bench on both netlists | passes on the synthesised and final netlists; scan shift through all eight chains passes on the final netlist | whole sign-off run on 669d1c3 (RTL f3aa914) (`gatesim`), `scripts/scan_shift_sim` |
-| port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` on the stitched placement, in CI (c745fa4) |
+| port budgets, uncertainty, derates | as specified | constraints pass sign-off's early checks | `signoff --early` on the stitched placement, in CI on f341160 |
 | crossings, structure | every crossing listed; no unread input | pass | whole sign-off run on 669d1c3 (RTL f3aa914) |
 
 ## What is open
