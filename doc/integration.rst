@@ -255,8 +255,9 @@ and of 0 and 25 um north of the outline's centre, where each rail's pads
 cross its M9 straps (``signoff/bumps/``). The figures above hold for the
 phase 50 um east and 25 um north of the centre, which puts three pads of
 each rail over the block and had the worst drop of the eight in the
-placement estimate. The other seven have not been run on a layout
-(``make ir-phases``). A different pitch or pad size moves the feed points
+placement estimate. Run at all eight phases on the same layout, the
+worst is 0 um east and 25 um north of the centre, with 3.24% on VSS at
+the workload's power, and four phases miss 2.4% (``runs/bump_phases.rst``). A different pitch or pad size moves the feed points
 and needs a new drop analysis.
 
 The limit of 3% of 0.7 V at 1.25 times the workload's power is taken here

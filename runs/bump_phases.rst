@@ -65,3 +65,34 @@ specification's 2.4% at the worst phase by about 0.3% of 0.7 V, which is
 (``bump_phase`` in ``signoff/savannah_ser.toml``), and ``make ir-phases``
 runs sign-off's power and drop at each of the eight. Neither has run yet on
 a layout of this grid.
+
+On the layout of f3aa914
+------------------------
+
+Sign-off's power and drop ran on the routed layout of flow 669d1c3 (RTL
+f3aa914) at every phase: the judged phase in the whole sign-off run, the
+other seven each in a run of its own (``--only power,ir`` with
+``-D bump_phase``, one thread each). The worst drop of each rail, from
+sign-off's voltage files, at the workload's power (115.2 mW) and at 1.25
+times it:
+
+=============== =============== =============== =====================
+Phase           VDD             VSS             Worst point
+=============== =============== =============== =====================
+east0_north0    1.42%, 1.78%    2.40%, 3.00%    west clock leaf (VSS)
+east0_north25   2.79%, 3.49%    3.24%, 4.04%    west clock leaf (VSS)
+east25_north0   1.65%, 2.06%    1.66%, 2.07%
+east25_north25  2.33%, 2.91%    1.39%, 1.74%
+east50_north0   2.13%, 2.67%    1.42%, 1.78%
+east50_north25  2.81%, 3.52%    2.68%, 3.35%    judged in the whole run
+east75_north0   1.79%, 2.23%    2.05%, 2.56%
+east75_north25  1.33%, 1.67%    2.60%, 3.25%
+=============== =============== =============== =====================
+
+The worst phase on the layout is 0 um east and 25 um north of the centre,
+not the one that the placement estimate picked: 3.24% on VSS at the
+workload against 2.4%, with its worst point at ``clkbuf_leaf_147_clk_regs``
+(10.3, 13.0 um), a clock leaf buffer near the south-west corner. Four of
+the eight phases miss 2.4% and four meet it. The sign-off configuration
+now judges that phase.
+

@@ -74,7 +74,7 @@ from = ["u_regs.ack_rdata"]
 reason = "read data held by the core from before it raises the acknowledge until the request falls, and taken by the bridge only on the synchronised acknowledge"
 
 # The chip's bump array can fall on the block at any of eight half-pitch phases (the feed points of
-# each are in signoff/bumps/). The whole run judges the phase with the worst drop in the placement
-# estimate (runs/bump_phases.rst), and make ir-phases runs power and drop at every phase.
+# each are in signoff/bumps/). The whole run judges the phase with the worst drop on the routed
+# layout of flow 669d1c3 (runs/bump_phases.rst), and make ir-phases runs power and drop at every phase.
 [vars]
-bump_phase = "east50_north25"
+bump_phase = "east0_north25"

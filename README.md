@@ -61,7 +61,7 @@ the banks' power are estimates.
 | fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +804.2 ps | whole sign-off run on 669d1c3 (RTL f3aa914), `timing/func/SS/setup.rpt` |
 | hold, FF | 10 ps uncertainty | +1.6 ps, met at every corner in both modes | whole sign-off run on 669d1c3 (RTL f3aa914) |
 | core insertion delay | at most 350 ps at SS, every sink | 367.3 ps on extracted wires at `u_assign.hint_q[6][0]`, banks 309.1 ps; **not met** | `scripts/check_targets.tcl` on 669d1c3 (RTL f3aa914) |
-| static IR drop | 2.4% at workload power (3% at 1.25 times) | at the worst of eight phases of the bump array (50 um east and 25 um north of the outline's centre, three pads a rail): 2.81% on VDD and 2.68% on VSS at the workload, 3.52% and 3.35% at 1.25 times; **not met**. The other seven phases were not run on this layout (`make ir-phases`). All estimates: banks at about 9.6 mW, Liberty clock-pin power plus 4 mW, so judged above the specification's power. Maps `runs/ir_estimate_VDD.png`, `runs/ir_estimate_VSS.png` | sign-off `ir` and `scripts/ir_map.py` on 669d1c3 (RTL f3aa914) |
+| static IR drop | 2.4% at workload power (3% at 1.25 times) | at the worst of eight phases of the bump array on the layout (0 um east and 25 um north of the outline's centre): 3.24% on VSS and 2.79% on VDD at the workload, 4.04% and 3.49% at 1.25 times; **not met**, and four of the eight phases miss 2.4%. At the phase that the whole run judged (50 um east, 25 um north) 2.81% and 2.68%. All estimates: banks at about 9.6 mW, Liberty clock-pin power plus 4 mW, so judged above the specification's power. Maps `runs/ir_estimate_VDD.png`, `runs/ir_estimate_VSS.png` (50 um east, 25 um north) | sign-off `ir` at every phase and `scripts/ir_map.py` on 669d1c3 (RTL f3aa914), `runs/bump_phases.rst` |
 | slew, capacitance, fanout | the kit's limits | slew **not met** at 6 data pins in both modes, worst 324.6 ps against 320 ps (`_096136_/B2`); capacitance met | whole sign-off run on 669d1c3 (RTL f3aa914) (`electrical`) |
 | power under the workload | (feeds the drop) | 115.2 mW, estimate with each bank at its Liberty clock-pin power plus the specification's 4 mW (about 9.6 mW); about 69 mW at 4 mW a bank | sign-off `power` on 669d1c3 |
 | signal layers | M1 to M7; M8 and M9 supply only | no signal above M7 | `scripts/check_targets.tcl` and sign-off `routing` on 669d1c3 |
@@ -83,13 +83,13 @@ the banks' power are estimates.
   That netlist placed at -24.4 ps, and each ECO round lost more on routing
   than it gained (`runs/layout_f3aa914.rst`). The pending list holds the
   item.
-- Static drop at the worst phase of the bump array (50 um east and 25 um
-  north of the outline's centre, three pads a rail), on the layout of
-  f3aa914: 2.81% on VDD and 2.68% on VSS at the workload's power against
-  2.4%, with M8 and M9 at the deck's width and spacing limits
-  (`runs/bump_phases.rst`). The worst points are the clock buffers beside
-  the south-west pins and beside bank 7. The other seven phases have not
-  been run on a layout. The pending list holds the item.
+- Static drop at the worst phase of the bump array, on the layout of
+  f3aa914: 3.24% on VSS at the workload's power against 2.4%, at 0 um east
+  and 25 um north of the outline's centre, with M8 and M9 at the deck's
+  width and spacing limits; four of the eight phases miss
+  (`runs/bump_phases.rst`). The worst points are clock buffers beside the
+  south-west pins and beside bank 7. The sign-off configuration now judges
+  that phase. The pending list holds the item.
 - Slew at SS: six data pins reach 324.6 ps against the kit's 320 ps on the
   layout of f3aa914. The pending list holds the item.
 - Clock insertion delay at SS on the layout of f3aa914: 367.3 ps on
