@@ -81,4 +81,20 @@ table's write register::
     worst slack max 21.2
     tns max 0.0
 
-C is the RTL from this commit on. Its layout has not gone past placement.
+C is the RTL from commit f341160 on. Its layout then ran with the flow's
+scripts unchanged through the tree stage and global route; detailed
+routing was started and stopped at the end of the session:
+
+=============================== ================== ==================
+Figure                          f3aa914            f341160 (C)
+=============================== ================== ==================
+placement                       -24.4 ps, -0.70 ns +21.2 ps, 0
+tree stage, after repair        -45.1 ps, -14.0 ns +4.3 ps, 0
+``clk`` insertion at SS (tree)  353.2 ps           326.2 ps
+global route, after repair      -57.1 ps, -49.7 ns -9.4 ps, -0.41 ns
+hold after global route repair  -3.2 ps at FF      +5.1 ps at FF
+overflow                        0                  0
+=============================== ================== ==================
+
+At global route C is also ahead of the old RTL of 22e12c3 (-18.6 ps,
+-0.79 ns on flow eeaafce).

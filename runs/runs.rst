@@ -649,3 +649,13 @@ counts the detailed router's markers.
      - 
      - 10,074.8 at synthesis (52.47% starting utilisation)
      - ``match_allocation_cone.rst``
+   * - rewritten match stage, layout
+     - f341160, flow 669d1c3 scripts
+     - tree stage, global route; detailed route stopped at the session's end
+     - +4.3 (tree stage); -9.4 (global route, after repair)
+     - 0; -0.41
+     - +5.1 at FF (global route)
+     - 0
+     - 
+     - 
+     - ``match_allocation_cone.rst``

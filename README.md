@@ -30,7 +30,9 @@ Commit f341160 rewrites that cone: the buckets that the beat refers to sit
 in a register of their own, and each new key's bucket is selected one-hot,
 so the netlist places at +21.2 ps with no negative slack, at 52.47%
 starting utilisation (`runs/match_allocation_cone.rst`). Sign-off's
-function checks pass on it. Its layout has not gone past placement, so
+function checks pass on it. Its layout reached global route at -9.4 ps
+with 0.41 ns of negative slack in all and no overflow, and 326.2 ps of
+clock insertion at the tree stage; it has not been routed in detail, so
 the figures below that come from a layout are those of the RTL of
 f3aa914.
 
@@ -74,8 +76,8 @@ the banks' power are estimates.
 
 ## What is open
 
-- The RTL of f341160 has not been laid out past placement. Its layout must
-  be run to sign-off, with `make record` renewing `runs/signoff.csv`, whose
+- The RTL of f341160 has been laid out only through global route. Its
+  layout must be run to sign-off, with `make record` renewing `runs/signoff.csv`, whose
   figures are still those of 18e7afa (sign-off's `record` check fails on
   them until then).
 - Setup at SS on the layout of f3aa914: -105.7 ps at 1,247 endpoints, from
