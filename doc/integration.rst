@@ -229,44 +229,41 @@ draws about 69 mW (114.2 - 76.9 + 32), which is our estimate for the chip.
 Every power and drop figure rests on the banks' figures and is an
 estimate.
 
-The static drop at 1.25 times the workload's power, from sign-off's own
-voltage files on the layout of flow 669d1c3 (RTL f3aa914), at the worst
-phase of the bump array (``scripts/ir_map.py``; pictures
-``runs/ir_estimate_VDD.png`` and ``runs/ir_estimate_VSS.png``; estimates):
-
-===== ============================== =========================== =======
-Rail  Worst drop                     Where (um from the outline) Mean
-===== ============================== =========================== =======
-VDD   24.6 mV, 3.52% of 0.7 V        (10.3, 12.7), a hold buffer  6.4 mV
-                                     near the south-west corner
-VSS   23.4 mV, 3.35% of 0.7 V        (149.9, 112.9), the clock    7.0 mV
-                                     buffer of bank 7
-===== ============================== =========================== =======
-
-Sign-off's own figure at the workload's power is 2.81% on VDD and 2.68% on
-VSS, against the specification's 2.4% there, so the block misses its drop
-budget at this phase.
-
 The bumps form one 50 um array over the chip with VDD and VSS alternating
 as a checkerboard, and each landing pad is 25 um square on M9. The array
 can fall on each copy of the block at any phase. ``flow/scripts/bumps.tcl``
 writes the feed points of eight phases, shifts of 0, 25, 50 and 75 um east
 and of 0 and 25 um north of the outline's centre, where each rail's pads
-cross its M9 straps (``signoff/bumps/``). The figures above hold for the
-phase 50 um east and 25 um north of the centre, which puts three pads of
-each rail over the block and had the worst drop of the eight in the
-placement estimate. Run at all eight phases on the same layout, the
-worst is 0 um east and 25 um north of the centre, with 3.24% on VSS at
-the workload's power, and four phases miss 2.4% (``runs/bump_phases.rst``). A different pitch or pad size moves the feed points
-and needs a new drop analysis.
+cross its M9 straps (``signoff/bumps/``). A different pitch or pad size
+moves the feed points and needs a new drop analysis.
+
+The static drop at the worst of the eight phases, 0 um east and 25 um
+north of the outline's centre, at 1.25 times the workload's power, from
+sign-off's own voltage files on the layout of flow 669d1c3 (RTL f3aa914;
+``scripts/ir_map.py``; pictures ``runs/ir_estimate_VDD.png`` and
+``runs/ir_estimate_VSS.png``; estimates):
+
+===== ============================== =========================== =======
+Rail  Worst drop                     Where (um from the outline) Mean
+===== ============================== =========================== =======
+VDD   24.4 mV, 3.49% of 0.7 V        (150.0, 112.6), beside the   6.7 mV
+                                     clock buffer of bank 7
+VSS   28.3 mV, 4.04% of 0.7 V        (10.3, 13.0), a clock leaf   6.9 mV
+                                     buffer near the south-west
+                                     corner
+===== ============================== =========================== =======
+
+At the workload's power the same phase reads 2.79% on VDD and 3.24% on
+VSS, against the specification's 2.4%, so the block misses its drop
+budget; four of the eight phases miss 2.4% (``runs/bump_phases.rst``).
 
 The limit of 3% of 0.7 V at 1.25 times the workload's power is taken here
-as the whole budget, analysed from the bump pads down: the figure above
-assumes an ideal supply at the pads. Whatever drop the chip's bumps,
-package and its own M9 add comes on top, so the chip must either hold its
-share to the margin left under 3% (0.6% of 0.7 V, 4.1 mV, on the worse
-rail at 1.25 times the workload), or the budget must be split between the
-levels before the figure is judged again.
+as the whole budget, analysed from the bump pads down: the figures above
+assume an ideal supply at the pads. The block's own drop at the worst
+phase is already over 3% on both rails, so no margin is left for the
+chip's bumps, package and M9 while the drop is a listed miss; the budget
+must be split between the levels, and the block's figure brought under
+its share, before it is judged again.
 
 What is an estimate
 -------------------

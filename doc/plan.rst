@@ -401,7 +401,7 @@ at the worst of eight half-pitch phases, with three pads of each rail over
 the block, the estimate of the netlist of f3aa914 with each bank at its
 Liberty power plus 4 mW reads 2.67% with M8 every 6 um
 (``runs/bump_phases.rst``). The sign-off figure comes from the routed
-design under the workload, at that worst phase.
+design under the workload, at the worst phase of the routed layout.
 
 RTL freeze
 ----------

@@ -96,3 +96,12 @@ workload against 2.4%, with its worst point at ``clkbuf_leaf_147_clk_regs``
 the eight phases miss 2.4% and four meet it. The sign-off configuration
 now judges that phase.
 
+
+``scripts/ir_map.py`` on the voltage files of that phase (sign-off's
+``--only power,ir`` run with ``-D bump_phase=east0_north25``) reads, at
+1.25 times the workload's power, 24.40 mV (3.49%) on VDD at (150.0,
+112.6) um beside the clock buffer of bank 7 and 28.31 mV (4.04%) on VSS
+at (10.3, 13.0) um, with means of 6.65 and 6.87 mV; ``runs/ir_estimate_VDD.png``
+and ``runs/ir_estimate_VSS.png`` are its maps. The maps committed before
+were drawn at 50 um east and 25 um north, the phase that the placement
+estimate had picked.

@@ -63,7 +63,7 @@ the banks' power are estimates.
 | fabric clock, SS, `func` | 400 MHz, 75 ps uncertainty | +804.2 ps | whole sign-off run on 669d1c3 (RTL f3aa914), `timing/func/SS/setup.rpt` |
 | hold, FF | 10 ps uncertainty | +1.6 ps, met at every corner in both modes | whole sign-off run on 669d1c3 (RTL f3aa914) |
 | core insertion delay | at most 350 ps at SS, every sink | 367.3 ps on extracted wires at `u_assign.hint_q[6][0]`, banks 309.1 ps; **not met** | `scripts/check_targets.tcl` on 669d1c3 (RTL f3aa914) |
-| static IR drop | 2.4% at workload power (3% at 1.25 times) | at the worst of eight phases of the bump array on the layout (0 um east and 25 um north of the outline's centre): 3.24% on VSS and 2.79% on VDD at the workload, 4.04% and 3.49% at 1.25 times; **not met**, and four of the eight phases miss 2.4%. At the phase that the whole run judged (50 um east, 25 um north) 2.81% and 2.68%. All estimates: banks at about 9.6 mW, Liberty clock-pin power plus 4 mW, so judged above the specification's power. Maps `runs/ir_estimate_VDD.png`, `runs/ir_estimate_VSS.png` (50 um east, 25 um north) | sign-off `ir` at every phase and `scripts/ir_map.py` on 669d1c3 (RTL f3aa914), `runs/bump_phases.rst` |
+| static IR drop | 2.4% at workload power (3% at 1.25 times) | at the worst of eight phases of the bump array on the layout (0 um east and 25 um north of the outline's centre): 3.24% on VSS and 2.79% on VDD at the workload, 4.04% and 3.49% at 1.25 times; **not met**, and four of the eight phases miss 2.4%. All estimates: banks at about 9.6 mW, Liberty clock-pin power plus 4 mW, so judged above the specification's power. Maps at 1.25 times at that phase: `runs/ir_estimate_VDD.png`, `runs/ir_estimate_VSS.png` | sign-off `ir` at every phase and `scripts/ir_map.py` on 669d1c3 (RTL f3aa914), `runs/bump_phases.rst` |
 | slew, capacitance, fanout | the kit's limits | slew **not met** at 6 data pins in both modes, worst 324.6 ps against 320 ps (`_096136_/B2`); capacitance met | whole sign-off run on 669d1c3 (RTL f3aa914) (`electrical`) |
 | power under the workload | (feeds the drop) | 115.2 mW, estimate with each bank at its Liberty clock-pin power plus the specification's 4 mW (about 9.6 mW); about 69 mW at 4 mW a bank | sign-off `power` on 669d1c3 |
 | signal layers | M1 to M7; M8 and M9 supply only | no signal above M7 | `scripts/check_targets.tcl` and sign-off `routing` on 669d1c3 |
