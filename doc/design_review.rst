@@ -98,9 +98,10 @@ First review
      - serious
      - One 50 um array with VDD and VSS as a checkerboard. The drop is
        judged at the worst of eight half-pitch phases of the array against
-       the outline on the routed layout: on the layout of flow 669d1c3
-       that is 0 um east and 25 um north of the centre, where it misses
-       2.4% (3.24% on VSS at 1x).
+       the outline on the routed layout: on the layouts of the RTL of
+       f3aa914 and of f341160 that is 0 um east and 25 um north of the
+       centre, where the layout of f341160 misses 2.4% (3.29% on VSS at
+       1x).
      - ``signoff/bumps/`` from the bump script; ``make ir-phases``;
        ``runs/bump_phases.rst``
    * - R12

@@ -6,8 +6,8 @@ in each streaming multiprocessor. The block is flat, has one core clock and
 one fabric clock, and draws its supply from the chip's bump array on its
 own M9. Figures below come from the layout of flow 18e7afa and its whole
 sign-off run (``runs/signoff.rst``), except the static drop, which comes
-from the layout of flow 669d1c3, whose views are the ones committed under
-``views/``; figures that rest on the bank macros'
+from the layout of the RTL of f341160, whose views are the ones committed
+under ``views/``; figures that rest on the bank macros'
 typical-only timing view or on the banks' power are marked as estimates.
 
 Views
@@ -50,8 +50,8 @@ arcs carry no port driver or load of ours. Its setup, hold and
 clock-to-output figures include the clock insertion delay from the ``clk``
 and ``hclk`` pins. A model carries only the latest clock-to-output, which a
 hold check at the top takes too: the earliest output runs earlier than that
-(on the layout of flow 18e7afa up to 28.5 ps at SS and 14.4 ps at FF, on
-``out_beat``; ``runs/views.rst``), so hold at the top must keep that margin.
+(on the layout of the RTL of f341160, whose views are committed, up to
+25.1 ps at SS and 13.0 ps at FF, on ``out_beat[1]``; ``runs/views.rst``), so hold at the top must keep that margin.
 Arcs through a bank rest on the bank's typical-only view and are estimates.
 ``scripts/check_views.tcl`` reads the LEF back in OpenROAD and each Liberty
 model in OpenSTA, and compares the models' setup, hold and clock-to-output
@@ -239,21 +239,20 @@ moves the feed points and needs a new drop analysis.
 
 The static drop at the worst of the eight phases, 0 um east and 25 um
 north of the outline's centre, at 1.25 times the workload's power, from
-sign-off's own voltage files on the layout of flow 669d1c3 (RTL f3aa914;
-``scripts/ir_map.py``; pictures ``runs/ir_estimate_VDD.png`` and
+sign-off's own voltage files on the layout of the RTL of f341160
+(``scripts/ir_map.py``; pictures ``runs/ir_estimate_VDD.png`` and
 ``runs/ir_estimate_VSS.png``; estimates):
 
 ===== ============================== =========================== =======
 Rail  Worst drop                     Where (um from the outline) Mean
 ===== ============================== =========================== =======
-VDD   24.4 mV, 3.49% of 0.7 V        (150.0, 112.6), beside the   6.7 mV
-                                     clock buffer of bank 7
-VSS   28.3 mV, 4.04% of 0.7 V        (10.3, 13.0), a clock leaf   6.9 mV
-                                     buffer near the south-west
-                                     corner
+VDD   23.2 mV, 3.32% of 0.7 V        (149.8, 112.6), the clock    6.5 mV
+                                     buffer of bank 7
+VSS   28.8 mV, 4.11% of 0.7 V        (10.6, 2.7), a buffer in the 6.8 mV
+                                     south-west corner
 ===== ============================== =========================== =======
 
-At the workload's power the same phase reads 2.79% on VDD and 3.24% on
+At the workload's power the same phase reads 2.66% on VDD and 3.29% on
 VSS, against the specification's 2.4%, so the block misses its drop
 budget; four of the eight phases miss 2.4% (``runs/bump_phases.rst``).
 
@@ -280,14 +279,13 @@ What is an estimate
 What stays open
 ---------------
 
-- Setup at SS in ``func`` misses by 11.4 ps at 9 of 20,228 endpoints
-  (from ``u_flush.full_q[11]`` into ``u_flush.full_q[5]``), and hold at FF
-  by 0.3 ps at one scan input (``u_egress.read_data[42]``), so this layout
-  is not signed off. The views above are those of this layout, and a new
-  layout replaces them.
-- The slow model's clock-to-output of ``out_beat[1]`` reads 3.1 ps earlier
-  than the layout's, over the read-back's bound of 3.0 ps
-  (``runs/views.rst``); every other compared figure is within its bound.
-- The drop pictures of 18e7afa carry no legend or estimate mark of their
-  own; the estimate is marked in their file names and wherever they are
-  cited. The map script now draws both under each map.
+- The committed views are those of the layout of the RTL of f341160,
+  whose whole sign-off run failed: setup at SS in ``func`` misses by
+  44.5 ps at 334 of 20,260 endpoints (from ``u_match.last_written[13]``
+  into ``u_assign.lane_bucket[6][3]``), 25 pins of one net miss the slew
+  limit at SS, and the drop misses at four phases of the bump array. A new
+  layout replaces the views.
+- On that layout the models' clock-to-output of ``out_key[11]`` differs
+  from the layout's by 3.11 ps at SS and 3.46 ps at FF, over the
+  read-back's bound of 3.0 ps; every other compared figure is within its
+  bound (``scripts/check_views.tcl``).

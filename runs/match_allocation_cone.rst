@@ -82,8 +82,8 @@ table's write register::
     tns max 0.0
 
 C is the RTL from commit f341160 on. Its layout then ran with the flow's
-scripts unchanged through the tree stage and global route; detailed
-routing was started and stopped at the end of the session:
+scripts unchanged through the tree stage and global route, and on to
+sign-off (``layout_f341160.rst``):
 
 =============================== ================== ==================
 Figure                          f3aa914            f341160 (C)

@@ -659,3 +659,23 @@ counts the detailed router's markers.
      - 
      - 
      - ``match_allocation_cone.rst``
+   * - rewritten match stage, detailed route and first two ECO rounds
+     - f341160, flow 669d1c3 scripts
+     - route; first and second ECO rounds, each placed and routed
+     - -53.4 (route, extracted); +5.1 (round 1, placed); -61.5 (round 1 routed, extracted); +3.9 (round 2, placed); -55.0 at 664 endpoints (round 2 routed, extracted)
+     - -16.2; 0; -11.8; 0
+     - +3.0 at FF (round 2 routed)
+     - 0
+     - 0 (route, both ECO routes)
+     - 
+     - ``layout_f341160.rst``
+   * - whole sign-off run of the third ECO round's layout
+     - f341160, flow 669d1c3 scripts
+     - third ECO round, fill, views, sign-off with ``--record`` (FAIL, 25 checks pass; clocks and record fail; slack, ir, electrical open)
+     - -44.5 (sign-off, 334 endpoints)
+     - -3.73
+     - +3.0 (sign-off)
+     - 
+     - sign-off DRC, LVS, routing pass
+     - 9,589.8
+     - ``layout_f341160.rst``

@@ -131,3 +131,23 @@ and is left as it is. The miss is listed in the README. The LEF and both
 models of this layout are committed under ``views/`` and sign-off's
 ``rebuilt`` check passed on them (3 of 3).
 
+
+Views of the f341160 layout
+---------------------------
+
+``make views`` ran on the final database of the layout of the RTL of
+f341160 (``runs/layout_f341160.rst``), and ``scripts/check_views.tcl``
+after it, in a session of two threads beside the whole sign-off run. The
+abstract, the supply pins (1,012 VDD and 1,058 VSS bump feed points of
+the eight phases on the M9 pins) and the netlist pass, and setup and hold
+at the input registers equal the layout's at both corners. Two
+clock-to-output figures at each corner lie past the bound::
+
+    FAIL slow clock-to-output: 1214 figures of 607 ports, worst difference 3.11 ps (out_key[11] rise against clk rise), bound 3.0 ps, 2 wrong, 0 through a bank
+    FAIL fast clock-to-output: 1214 figures of 607 ports, worst difference 3.46 ps (out_key[11] fall against clk rise), bound 3.0 ps, 2 wrong, 0 through a bank
+    NOT COMPARED slow: earliest clock-to-output, which the model does not carry; the layout's is up to 25.1 ps earlier (out_beat[1] fall)
+    NOT COMPARED fast: earliest clock-to-output, which the model does not carry; the layout's is up to 13.0 ps earlier (out_beat[1] rise)
+
+The LEF of this layout equals the one committed before; both models are
+committed under ``views/``, and sign-off's ``rebuilt`` check passed on
+them in the whole run (3 of 3).

@@ -75,6 +75,7 @@ reason = "read data held by the core from before it raises the acknowledge until
 
 # The chip's bump array can fall on the block at any of eight half-pitch phases (the feed points of
 # each are in signoff/bumps/). The whole run judges the phase with the worst drop on the routed
-# layout of flow 669d1c3 (runs/bump_phases.rst), and make ir-phases runs power and drop at every phase.
+# layouts of the RTL of f3aa914 and f341160 (runs/bump_phases.rst), and make ir-phases runs power and
+# drop at every phase.
 [vars]
 bump_phase = "east0_north25"

@@ -1,0 +1,177 @@
+Layout of the RTL of f341160
+============================
+
+The RTL of f341160 (the match stage's allocation cone rewritten,
+``runs/match_allocation_cone.rst``) was laid out with the flow's scripts
+as committed at 9e4db64, which are those of 669d1c3 for every stage: the
+frozen 170.10 x 113.40 um core, M8 pairs every 6 um, and the three ECO
+rounds. Synthesis, floorplan, placement, the tree stage and global route
+are recorded in ``runs/match_allocation_cone.rst``; this record takes the
+layout from detailed routing on. ``make signoff`` ran on twelve routing
+threads and eight sign-off threads.
+
+Detailed route
+--------------
+
+Global route after repair read -9.4 ps and -0.41 ns at SS, with no
+overflow. Detailed routing took 1 h 02 min on twelve threads and ended
+with no marker and no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 11:27:51, elapsed time = 01:01:52, memory = 13713.53 (MB), peak = 16464.49 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+First ECO round
+---------------
+
+Timed on the routed wires extracted (``8_eco.log``):
+
+=============================== ================== ==================
+Step                            Setup at SS        Hold at FF
+=============================== ================== ==================
+start                           -53.4 ps, -16.2 ns -2.5 ps, -12.3 ps
+after 2,658 SLVT swaps          -18.5 ps, -0.70 ns -8.6 ps
+after 179 RVT swaps for hold    -18.5 ps, -0.70 ns -0.6 ps
+useful skew (4 leaves) and port -17.9 ps, -0.46 ns -14.5 ps
+registers (8 leaves delayed)
+after setup repair              +5.1 ps, 0         -14.5 ps
+placed, after hold repair       +5.1 ps, 0         +5.0 ps
+=============================== ================== ==================
+
+On the f3aa914 layout the same round started at -100.6 ps and -85.1 ns.
+It added, resized or moved 464 cells and routed 1,809 nets again in
+28 min, with no marker left and no retry on pin access.
+
+Second ECO round
+----------------
+
+=============================== ================== ==================
+Step                            Setup at SS        Hold at FF
+=============================== ================== ==================
+start, on the first round's     -61.5 ps, -11.8 ns +1.2 ps
+routed wires
+after 1,084 SLVT swaps          -52.1 ps, -2.98 ns -3.3 ps
+after 17 RVT swaps for hold     -52.1 ps, -2.98 ns -0.1 ps
+placed, after repair            +3.9 ps, 0         +5.0 ps
+=============================== ================== ==================
+
+The round added, resized or moved 195 cells and routed 977 nets again
+in about 25 min, with no marker left.
+
+Third ECO round
+---------------
+
+Threshold voltages only, on the second round's routed wires extracted
+(``8_eco3.log``, 1 h 08 min on four threads):
+
+=============================== ========================= ============
+Step                            Setup at SS               Hold at FF
+=============================== ========================= ============
+start                           -55.0 ps, 664 endpoints   +3.0 ps
+after 527 data cells to SLVT,   -44.5 ps, 335 endpoints   +3.0 ps
+52 clock buffers to LVT and a
+second pass of 28
+=============================== ========================= ============
+
+The 52 clock buffer swaps each gained setup TNS at SS without loss of
+worst slack; each evaluation took about 25 s, and 146 were evaluated.
+
+Slew
+----
+
+From the first round on, one net breaks the kit's 320 ps slew limit at
+most of its pins: ``net28496``, which a BUFx16f (``load_slew28497``)
+drives into 69 loads with 24.7 fF of wire, 56 to 65 fF in all, read
+380 ps at its far pins at SS on the second round's routed wires. The
+net is among those that the first round changed and routed again (70
+pins), so its wire was timed from the wire-load model when the round
+sized it. The rounds' slew step only swaps a
+driver's threshold voltage, and this driver is already SLVT, so the net
+stays as it is.
+
+Why the rounds lose their gain once routed
+------------------------------------------
+
+The first round's placed result read +5.1 ps, and the same design with
+its new wires routed and extracted read -61.5 ps. The worst path of the
+routed result (``u_assign.x_valid[1]`` into ``u_assign.unread_q[8][5]``)
+was timed in two sessions of two threads each on the round's placed
+database with the route stage's extraction, and on its routed database
+with its own extraction. The clock arrivals are equal to 0.2 ps; the
+87 ps lie in the data path, on the nets that the round created or routed
+again:
+
+============================== ============== ==============
+Net driven by                  Placed (fF)    Routed (fF)
+============================== ============== ==============
+``split`` (new buffer)         2.6            9.0
+``_098953_`` (OR4x2)           6.2            17.6
+``place16689`` (BUFx6f)        15.8           19.6
+``_077683_`` (AO21x2)          14.1           11.7
+============================== ============== ==============
+
+A net that the repair creates has no extracted wire, so the repair times
+it from the wire-load model (the session's EST-0027 warning), which read
+a third of the routed capacitance on the new buffer's net. Placement
+estimates are closer but also low: over every twentieth signal net of the
+first round's routed design (3,291 nets), the extracted wire capacitance
+is 1.19 times the placement estimate in sum (1.24 for the 318 nets above
+5 fF), and the whole design timed on placement estimates reads +20.5 ps
+where its extraction reads -61.5 ps. In the same session, placement
+estimates first and the extraction read after them keep the extracted
+figure (-61.5 ps) for the nets that have wires, so a repair that starts
+from that state would time its new nets from placement rather than from
+the wire-load model. That change, with the placement estimate's wire
+capacitance raised to match the extraction, has not been run.
+
+Whole sign-off run
+------------------
+
+After the third round, fill, the GDS and the views, sign-off ran with
+``--record`` on ten threads (``signoff run ... --record``, 30 min), so
+that ``runs/signoff.csv`` now holds this layout's figures::
+
+    SIGNOFF FAIL savannah_ser (not signed off): 25 passed; failed: clocks, record; open: ir, slack, electrical; not applicable: frozen, antenna, levels, faults
+    fail setup/func/SS: -0.044549 ns (at least 0), u_match.last_written[13]$_SDFF_PN0_/QN to u_assign.lane_bucket[6][3]$_DFFE_PP_/D; 334 of 20260 endpoints miss, by 3.726 ns in all
+    fail port_skew/func/SS/clk: 0.059412 ns (at most 0.05), u_assign.unread_q[2][0]$_SDFF_PN0_/CLK at 0.3154, mean 0.256; 9 of 2917 port registers over
+    fail slew/func/SS: 25 pins over; worst _098707_/B 0.3476 ns (at most 0.32), _097002_/B 0.3475 ns (at most 0.32)
+    fail slew/func/FF: 35 pins over; worst _098707_/B 0.382 ns (at most 0.32), _097002_/B 0.3819 ns (at most 0.32)
+    fail drop/VDD: 2.6564 % (at most 2.4), 18.6 mV at clkbuf_u_bank_7_u_ram (149.85, 112.59)
+    fail drop/VSS: 3.287 % (at most 2.4), 23 mV at place20017 (10.638, 2.7)
+    fail pending/*: nothing fails under the pending row savannah_ser:record: remove the row
+    figures: ... synth_cells=57909 die_area_um2=19906 core_area_um2=19289 cell_area_um2=9589.8 wire_length_um=6.1984e+05 power_mw=114.4 period_ns=1 setup_slack_ns=-0.044549 hold_slack_ns=0.003034 timed_endpoints=41734 ...
+
+Hold met at every corner in both modes (+3.0 ps at FF), and the fabric
+clock kept +787.0 ps at SS. DRC, LVS, routing, equivalence (2 of 31,467
+compare points on 20,000 random cycles), the gate-level bench, power,
+crossings, constraints and the committed views' ``rebuilt`` check passed.
+The record row of the pending list is removed, since the run wrote its
+figures.
+
+The port registers' skew was not judged during the third round on
+sign-off's terms: the round kept a clock buffer swap only where every port
+register below it stayed within 50 ps of the mean on the flow's own
+extraction, and the largest such offset it logged was 43.0 ps; on
+sign-off's parasitics ``u_assign.unread_q[2][0]``, which the second round
+had read 40.8 ps from the mean, lies 59.4 ps from it.
+
+The project's own checks on the same layout, each in its own session
+beside the sign-off run:
+
+================================ ======================================
+Check                            Result
+================================ ======================================
+``scripts/check_targets.tcl``    PASS: insertion 338.8 ps at SS on
+                                 extracted wires (banks 286.1 ps), SLVT
+                                 25.6% (16,890 of 66,066 cells), pins,
+                                 layers, utilisation 52.47%
+``scripts/check_views.tcl``      FAIL: clock-to-output of
+                                 ``out_key[11]`` 3.11 ps at SS and
+                                 3.46 ps at FF from the layout's, bound
+                                 3.0 ps (``runs/views.rst``)
+``scripts/scan_shift_sim``       PASS: eight chains on the final netlist
+``scripts/x_check_sim``          PASS: 2,000 cycles after reset
+``scripts/ir_map.py``            FAIL: 4.11% on VSS and 3.32% on VDD at
+                                 1.25 times the workload, at 0 um east
+                                 and 25 um north (``runs/bump_phases.rst``)
+================================ ======================================
