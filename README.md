@@ -37,8 +37,9 @@ The figures below come from the runs named in the last column, and
 `runs/` keeps a record of each (`runs/history.rst` for the earlier runs).
 "The layout of f341160" is one build: the RTL of f341160 through the flow
 scripts, constraints and sign-off configuration as committed here (the
-flow scripts unchanged since 669d1c3), signed off on the checkout of the
-commit that brought this README, with its views. The picture is the routed layout of the RTL of
+flow scripts unchanged since 669d1c3), signed off on the checkout of
+abe7ae6 with this layout's views in `views/`; only documents, run
+records and the pending list changed after that run. The picture is the routed layout of the RTL of
 f341160: banks in orange, logic cells in blue, supply straps on M5
 to M7 in red and on M8 and M9 in outline, and the pins on M4 to M6 in
 green along the edges. `doc/integration.rst` holds the notes for the chip
