@@ -38,7 +38,7 @@ The figures below come from the runs named in the last column, and
 "The layout of f341160" is one build: the RTL of f341160 through the flow
 scripts, constraints and sign-off configuration as committed here (the
 flow scripts unchanged since 669d1c3), signed off on the checkout of
-abe7ae6 with this layout's views in `views/`; only documents, run
+abe7ae6 with this layout's views in `views/`; only documents, comments, run
 records and the pending list changed after that run. The picture is the routed layout of the RTL of
 f341160: banks in orange, logic cells in blue, supply straps on M5
 to M7 in red and on M8 and M9 in outline, and the pins on M4 to M6 in
