@@ -279,13 +279,13 @@ What is an estimate
 What stays open
 ---------------
 
-- The committed views are those of the layout of the RTL of f341160,
-  whose whole sign-off run failed: setup at SS in ``func`` misses by
-  44.5 ps at 334 of 20,260 endpoints (from ``u_match.last_written[13]``
-  into ``u_assign.lane_bucket[6][3]``), 25 pins of one net miss the slew
-  limit at SS, and the drop misses at four phases of the bump array. A new
-  layout replaces the views.
+- The committed views are those of the layout of the RTL of f341160
+  after five ECO rounds, whose whole sign-off run failed: setup at SS in
+  ``func`` misses by 22.2 ps at 46 of 20,260 endpoints (from
+  ``u_assign.x_valid[1]`` into ``u_flush.full_q[7]``), and the drop
+  misses at four phases of the bump array. A new layout replaces the
+  views.
 - On that layout the models' clock-to-output of ``out_key[11]`` differs
-  from the layout's by 3.11 ps at SS and 3.46 ps at FF, over the
+  from the layout's by 3.13 ps at SS and 3.47 ps at FF, over the
   read-back's bound of 3.0 ps; every other compared figure is within its
   bound (``scripts/check_views.tcl``).

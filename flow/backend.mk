@@ -1,7 +1,7 @@
 # Back half of the physical flow of savannah_ser, from the placed design to the hand-off views
 backend_saved_goal := $(.DEFAULT_GOAL)
 
-.PHONY: stitch cts route eco eco2 eco3 finish views commit-views check-views integration-figures check-floorplan check-targets scan-shift x-check ir-map check-cases
+.PHONY: stitch cts route eco eco2 eco3 eco4 eco5 finish views commit-views check-views integration-figures check-floorplan check-targets scan-shift x-check ir-map check-cases
 
 # Scan chains by location
 $(eval $(call flow_stamp,stitch,$(FLOW_BUILD)/5_place.odb flow/scripts/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/5_place.odb))
@@ -60,8 +60,30 @@ $(FLOW_BUILD)/8_eco3.odb: $(FLOW_BUILD)/inputs/eco3.sha256
 	ECO_ROUND=3 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_extract3.log flow/scripts/extract.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_eco3.log flow/scripts/eco_swap.tcl
 
+# Fourth round on the third round's result with its wires extracted: the round's new and changed
+# nets are timed from placement estimates scaled to the extraction, not from wire-load models, and
+# late port registers get SLVT clock buffers back
+$(eval $(call flow_stamp,eco4,$(FLOW_BUILD)/8_eco3.odb flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/port_registers.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco3.odb))
+$(FLOW_BUILD)/8_eco4_placed.odb: $(FLOW_BUILD)/inputs/eco4.sha256
+	ECO_ROUND=4 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_extract4.log flow/scripts/extract.tcl
+	ECO_ROUND=4 $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco4.log \
+		flow/scripts/eco.tcl
+
+$(eval $(call flow_stamp,eco4_route,$(FLOW_BUILD)/8_eco3.odb $(FLOW_BUILD)/8_eco4_placed.odb flow/scripts/eco_route.tcl $(FLOW_COMMON),$(FLOW_BUILD)/8_eco4_placed.odb))
+eco4: $(FLOW_BUILD)/8_eco4.odb
+$(FLOW_BUILD)/8_eco4.odb: $(FLOW_BUILD)/inputs/eco4_route.sha256
+	ECO_ROUND=4 $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco4_route.log \
+		flow/scripts/eco_route.tcl
+
+# Fifth round, threshold voltages only, on the fourth round's routed result with its wires extracted
+$(eval $(call flow_stamp,eco5,$(FLOW_BUILD)/8_eco4.odb flow/scripts/extract.tcl flow/scripts/eco_swap.tcl flow/scripts/port_registers.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco4.odb))
+eco5: $(FLOW_BUILD)/8_eco5.odb
+$(FLOW_BUILD)/8_eco5.odb: $(FLOW_BUILD)/inputs/eco5.sha256
+	ECO_ROUND=5 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_extract5.log flow/scripts/extract.tcl
+	ECO_ROUND=5 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_eco5.log flow/scripts/eco_swap.tcl
+
 # Fill, database, DEF, netlist, GDS and picture
-$(eval $(call flow_stamp,finish,$(FLOW_BUILD)/8_eco3.odb flow/scripts/finish.tcl flow/scripts/layout_picture.py $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco3.odb))
+$(eval $(call flow_stamp,finish,$(FLOW_BUILD)/8_eco5.odb flow/scripts/finish.tcl flow/scripts/layout_picture.py $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco5.odb))
 finish: $(FLOW_BUILD)/final.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/inputs/finish.sha256
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/9_finish.log flow/scripts/finish.tcl

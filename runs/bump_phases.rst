@@ -109,32 +109,32 @@ estimate had picked.
 On the layout of f341160
 ------------------------
 
-The same runs on the routed layout of the RTL of f341160 (flow scripts
-unchanged since 669d1c3, three ECO rounds): the worst phase in the whole
-sign-off run, the other seven each in a run of its own (``--only
-power,ir`` with ``-D bump_phase``, one thread each). The worst drop of
-each rail from sign-off's voltage files, at the workload's power
-(114.4 mW at the other phases) and at 1.25 times it:
+The same runs on the routed layout of the RTL of f341160 after its five
+ECO rounds: the worst phase in the whole sign-off run, the other seven
+each in a run of its own (``--only power,ir`` with ``-D bump_phase``, one
+thread each). The worst drop of each rail from sign-off's voltage files,
+at the workload's power (114.5 mW) and at 1.25 times it:
 
 =============== =============== =============== ==========================
 Phase           VDD             VSS             Worst point
 =============== =============== =============== ==========================
-east0_north0    1.49%, 1.86%    2.43%, 3.04%    ``place20017`` (VSS)
+east0_north0    1.49%, 1.86%    2.44%, 3.05%    ``place20017`` (VSS)
 east0_north25   2.66%, 3.32%    3.29%, 4.11%    ``place20017`` (VSS)
 east25_north0   1.69%, 2.11%    1.68%, 2.10%
-east25_north25  2.37%, 2.97%    1.42%, 1.77%
-east50_north0   2.02%, 2.53%    1.54%, 1.93%
-east50_north25  2.89%, 3.61%    2.68%, 3.35%    ingress clock gate's
+east25_north25  2.38%, 2.97%    1.42%, 1.77%
+east50_north0   2.02%, 2.53%    1.55%, 1.93%
+east50_north25  2.89%, 3.62%    2.68%, 3.35%    ingress clock gate's
                                                 buffer (VDD)
 east75_north0   1.68%, 2.10%    2.07%, 2.58%
-east75_north25  1.23%, 1.53%    2.61%, 3.27%
+east75_north25  1.23%, 1.53%    2.62%, 3.27%
 =============== =============== =============== ==========================
 
 The worst phase is again 0 um east and 25 um north of the centre, the one
 the whole run judges: 3.29% on VSS at the workload against 2.4%, at
 ``place20017`` (10.6, 2.7 um), a buffer in the south-west corner, and
 2.66% on VDD beside the clock buffer of bank 7 (149.8, 112.6 um). Four
-phases miss 2.4% and four meet it. ``scripts/ir_map.py`` on the whole
-run's voltage files reads 23.24 mV (3.32%) on VDD and 28.76 mV (4.11%) on
-VSS at 1.25 times, with means of 6.53 and 6.83 mV; the maps in ``runs/``
-are now those of this layout at that phase.
+phases miss 2.4% and four meet it. The figures differ from those of the
+same layout after three ECO rounds by 0.01 point at most. ``scripts/ir_map.py``
+on the whole run's voltage files reads 23.24 mV (3.32%) on VDD and
+28.79 mV (4.11%) on VSS at 1.25 times, with means of 6.54 and 6.83 mV;
+the maps in ``runs/`` are those of this layout at that phase.

@@ -494,8 +494,8 @@ pessimism credit). Delaying leaf 111 gained 3.3 ps there but lost more on
 the paths that it launches, and was undone. What remains needs new cells
 or sizes, and so a route.
 
-Why three rounds stand (flow 18e7afa)
--------------------------------------
+Why the rounds stand (flow 18e7afa on)
+--------------------------------------
 
 What earlier stages should do has moved back into them: the scan inputs'
 port buffers into stitching, the early port registers' delay and the
@@ -514,6 +514,17 @@ run did this, each for a reason that the stage before it cannot see:
 - Round 3 swaps threshold voltages only, so no wire changes: it took the
   extracted result of round 2 from -16.5 ps to -11.4 ps. A fourth round
   with cells would need another route.
+
+On the layout of f341160 two more rounds follow (``layout_f341160.rst``):
+
+- Round 4 (``eco.tcl`` with ``ECO_ROUND=4``) works on round 3's extracted
+  result. It times the nets that it creates or changes from placement
+  estimates scaled to the extraction, under the SPEF of the rest, where
+  rounds 1 and 2 had the wire-load model; it takes useful skew again and
+  feeds a split clock buffer of round 2, below which nine port registers
+  lay 59.4 ps late, from above its leaf.
+- Round 5 (``eco_swap.tcl`` with ``ECO_ROUND=5``) is round 3 again on
+  round 4's extracted route: threshold voltages only.
 
 Each route now runs clean (0 markers in both rounds), each attempt in a
 session of its own (``closure.rst``).

@@ -122,10 +122,90 @@ estimates first and the extraction read after them keep the extracted
 figure (-61.5 ps) for the nets that have wires, so a repair that starts
 from that state would time its new nets from placement rather than from
 the wire-load model. That change, with the placement estimate's wire
-capacitance raised to match the extraction, has not been run.
+capacitance raised to match the extraction, was then run as the fourth
+round (below).
 
-Whole sign-off run
-------------------
+Fourth ECO round
+----------------
+
+``flow/scripts/eco.tcl`` with ``ECO_ROUND=4`` on the third round's
+result, its wires extracted (``8_eco4.log``, twelve threads). Before its
+repairs the round estimates every net from its placement, with the kit's
+wire capacitance raised 1.19 times, reads the SPEF over the estimates,
+and gives the 37 nets whose pins it had changed by then their estimates
+back; the repairs then estimate every net that they create or change.
+The first trial of this order, with the estimates read before the
+threshold voltage swaps, stopped in the design repair (EST-0104: nets that
+an edit outside a repair had marked for estimation), so the swaps, the
+useful skew and the clock changes now come first.
+
+=================================== ================== ============
+Step                                Setup at SS        Hold at FF
+=================================== ================== ============
+start                               -44.5 ps, -3.75 ns +1.9 ps
+after 33 SLVT and 2 RVT swaps       -44.5 ps, -3.70 ns 0.0 ps
+useful skew, 19 buffers             -44.5 ps, -3.16 ns -5.1 ps
+late port registers (below)         -44.5 ps, -3.23 ns -5.1 ps
+placement estimates under the SPEF  -44.5 ps, -3.09 ns -11.5 ps
+design repair (1 buffer, 3 nets)    -44.5 ps, -3.09 ns -11.5 ps
+setup repair (44 buffers, 20 sized) +6.4 ps, 0         -11.5 ps
+placed, after 190 hold buffers      +6.4 ps, 0         +5.0 ps
+routed and extracted                -33.3 ps, -0.82 ns +0.2 ps
+=================================== ================== ============
+
+The design repair found three nets over the slew limit and added one
+buffer. ``net28496``, the net that broke the slew limit, kept its driver
+and its 69 loads, but was routed again, since cells on it changed; the
+flow's final report on the routed result has no pin over the kit's limit
+at either corner. The round routed 565 changed nets and 552 nets over the
+changed cells again. Its first route attempt stopped on a pin without
+access (DRT-1231, the SE pin of ``u_assign.lane_record[3][19]``); the
+second, with that pin's net routed again, took 26 min 45 s and ended with
+no marker.
+
+The round lost 39.7 ps between its placed figure and its routed one,
+against 66.5 ps in the first round and 58.9 ps in the second, and it is
+the first round with cells whose routed result is better than its start
+(by 11.2 ps, and TNS from -3.75 to -0.82 ns). The worst routed path, from
+``u_assign.x_valid[1]`` into ``u_flush.full_q[7]``, is launched at
+308.0 ps and captured at 253.1 ps, and runs through a BUFx2 at LVT that
+the setup repair added: the repair may add buffers at any threshold
+voltage.
+
+Port registers. The nine port registers that sign-off read 59.4 ps late
+lie below ``clkbuf_eco2_0``, a buffer that the second round split from
+leaf buffer ``clkbuf_leaf_106_clk_regs`` for that leaf's distant
+registers after its own port register reading (40.8 ps at worst), and that
+adds 35 ps; the third round read only the registers below the buffers
+that it swapped, and none of those lay above them. The fourth round's
+port register reading, in its own session, equals sign-off's (59.3 ps at
+``u_assign.unread_q[2][0]``), and the same figure came from scratch
+sessions with one, two and three corners loaded (59.4 ps). The round fed
+``clkbuf_eco2_0`` from the net above the leaf buffer, after which the
+worst port register lay 40.8 ps from the mean.
+
+Fifth ECO round
+---------------
+
+``flow/scripts/eco_swap.tcl`` with ``ECO_ROUND=5``: the third round's
+threshold voltage swaps again, on the fourth round's routed wires
+extracted (``8_eco5.log``, 18 min on four threads after a 6 min
+extraction). No cell changes its drawing, so no wire changes:
+
+=================================== ========================= ============
+Step                                Setup at SS               Hold at FF
+=================================== ========================= ============
+start                               -33.3 ps, 98 endpoints    +0.2 ps
+75 data cells to SLVT               -27.8 ps, 63 endpoints    +0.2 ps
+3 swaps for hold, 10 clock buffers  -22.2 ps, 46 endpoints    +3.3 ps
+to LVT (of 28 evaluated)
+=================================== ========================= ============
+
+A second pass found nothing more. In all, 39 cells went from LVT and 36
+from RVT to SLVT, and three from SLVT to RVT.
+
+Whole sign-off run after three rounds
+------------------------------------
 
 After the third round, fill, the GDS and the views, sign-off ran with
 ``--record`` on ten threads (``signoff run ... --record``, 30 min), so
@@ -169,6 +249,57 @@ Check                            Result
                                  ``out_key[11]`` 3.11 ps at SS and
                                  3.46 ps at FF from the layout's, bound
                                  3.0 ps (``runs/views.rst``)
+``scripts/scan_shift_sim``       PASS: eight chains on the final netlist
+``scripts/x_check_sim``          PASS: 2,000 cycles after reset
+``scripts/ir_map.py``            FAIL: 4.11% on VSS and 3.32% on VDD at
+                                 1.25 times the workload, at 0 um east
+                                 and 25 um north (``runs/bump_phases.rst``)
+================================ ======================================
+
+Whole sign-off run after five rounds
+------------------------------------
+
+After the fifth round, fill, the GDS and the views (the flow's final
+report read -22.2 ps and -0.32 ns at SS and +3.3 ps of hold at FF, no pin
+over the slew limit, and no clock pin over 58 ps at SS), sign-off ran with
+``--record`` on ten threads (32 min), so that ``runs/signoff.csv`` holds
+this layout's figures::
+
+    SIGNOFF FAIL savannah_ser (not signed off): 25 passed; failed: clocks, electrical; open: ir, slack; not applicable: frozen, antenna, levels, faults, record
+    fail setup/func/SS: -0.022241 ns (at least 0), u_assign.x_valid[1]$_SDFF_PN0_/QN to u_flush.full_q[7]$_SDFF_PN0_/D; 46 of 20260 endpoints miss, by 0.3154 ns in all
+    fail drop/VDD: 2.6566 % (at most 2.4), 18.6 mV at clkbuf_u_bank_7_u_ram (149.85, 112.59)
+    fail drop/VSS: 3.2901 % (at most 2.4), 23 mV at place20017 (10.638, 2.7)
+    fail pending/*: nothing fails under the pending row savannah_ser:electrical: remove the row
+    fail pending/*: nothing fails under the pending row savannah_ser:clocks: remove the row
+    figures: ... synth_cells=57909 die_area_um2=19906 core_area_um2=19289 cell_area_um2=9610.4 wire_length_um=6.2034e+05 power_mw=114.49 period_ns=1 setup_slack_ns=-0.022241 hold_slack_ns=0.0015 ...
+
+``clocks`` and ``electrical`` failed only on their pending rows, which had
+nothing left to cover; both rows are removed. The port registers lie
+within 48.1 ps of the mean clock arrival (``port_skew_ns``), against
+40.8 ps in the fourth round's placed reading. The fifth round kept a
+clock buffer swap to LVT only where the port registers below that buffer
+stayed within 50 ps, and the largest offset it logged for a kept swap was
+40.5 ps; which register sign-off read at 48.1 ps, and why, was not
+traced. Hold is met at every corner in both modes (+1.5 ps at FF,
++9.0 ps at TT, +16.6 ps at SS), the fabric clock keeps +786.9 ps at SS,
+and DRC, LVS, routing, equivalence, the gate-level bench, power,
+crossings, constraints and the committed views' ``rebuilt`` check pass.
+The drop at each phase is in ``bump_phases.rst``.
+
+The project's own checks on the same layout, each in its own session
+beside the sign-off run:
+
+================================ ======================================
+Check                            Result
+================================ ======================================
+``scripts/check_targets.tcl``    PASS: insertion 332.3 ps at SS on
+                                 extracted wires (banks 286.1 ps), SLVT
+                                 25.6% (16,992 of 66,320 cells), pins,
+                                 layers, utilisation 52.47%
+``scripts/check_views.tcl``      FAIL: clock-to-output of
+                                 ``out_key[11]`` 3.13 ps at SS and
+                                 3.47 ps at FF from the layout's, bound 3.0 ps
+                                 (``runs/views.rst``)
 ``scripts/scan_shift_sim``       PASS: eight chains on the final netlist
 ``scripts/x_check_sim``          PASS: 2,000 cycles after reset
 ``scripts/ir_map.py``            FAIL: 4.11% on VSS and 3.32% on VDD at

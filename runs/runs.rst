@@ -679,3 +679,23 @@ counts the detailed router's markers.
      - sign-off DRC, LVS, routing pass
      - 9,589.8
      - ``layout_f341160.rst``
+   * - fourth and fifth ECO rounds
+     - f341160, flow of this record's commit
+     - fourth ECO round (new nets on placement estimates under the SPEF), placed and routed; fifth, threshold voltages only
+     - +6.4 (round 4, placed); -33.3 at 98 endpoints (round 4 routed, extracted); -22.2 at 46 endpoints (round 5)
+     - 0; -0.82; -0.32
+     - +3.3 at FF (round 5)
+     - 
+     - 0 (round 4 route)
+     - 
+     - ``layout_f341160.rst``
+   * - whole sign-off run of the fifth ECO round's layout
+     - f341160, flow of this record's commit
+     - fill, views, sign-off with ``--record`` (FAIL, 25 checks pass; clocks and electrical fail only on their stale pending rows; slack and ir open)
+     - -22.2 (sign-off, 46 endpoints)
+     - -0.32
+     - +1.5 (sign-off)
+     - 
+     - sign-off DRC, LVS, routing pass
+     - 9,610.4
+     - ``layout_f341160.rst``

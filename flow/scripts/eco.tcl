@@ -10,17 +10,32 @@
 # Round 2 leaves out useful skew and the port registers' clock buffers, and splits slow clock
 # leaves before its repairs rather than after them, so that setup and hold are repaired against
 # the clock that the leaves will have.
+#
+# Round 4 (ECO_ROUND=4) works on 8_eco3, the third round's result (threshold voltages only), with its
+# wires extracted, and writes 8_eco4_placed. Rounds 1 and 2 met setup on their own figures (+5.1 and
+# +3.9 ps on the layout of f341160) and lost it routed (-61.5 and -55.0 ps), because the nets that
+# they create or change have no extracted wires and were timed from wire-load models: a new
+# buffer's net read 2.6 fF there and 9.0 fF routed. Before its repairs, round 4 estimates every net
+# from its placement, with the wire capacitance scaled to the extraction (extracted wire
+# capacitance is 1.19 times the placement estimate over the block), and reads the SPEF over it: the
+# routed nets keep their extracted wires, and the nets that the round creates or changes get
+# placement estimates. Round 4 takes useful skew again, on buffers named apart from round 1's, feeds
+# the split clock buffers above late port registers from above their leaf (or moves those
+# registers' LVT clock buffers back to SLVT), runs the design repair after both, and neither delays
+# early port registers nor splits clock leaves.
 source [file join [file dirname [info script]] open.tcl]
 
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$eco_round ni {1 2}} {
-  error "ECO_ROUND must be 1 or 2, not $eco_round"
+if {$eco_round ni {1 2 4}} {
+  error "ECO_ROUND must be 1, 2 or 4, not $eco_round"
 }
-set eco_source [dict get {1 7_route 2 8_eco} $eco_round]
-set eco_stage [dict get {1 8_eco 2 8_eco2} $eco_round]
-set setup_margin [dict get {1 5 2 10} $eco_round]
+set eco_source [dict get {1 7_route 2 8_eco 4 8_eco3} $eco_round]
+set eco_stage [dict get {1 8_eco 2 8_eco2 4 8_eco4} $eco_round]
+set setup_margin [dict get {1 5 2 10 4 10} $eco_round]
 # Names of the clock buffers that split leaves: clkbuf_eco_N in round 1, clkbuf_eco2_N in round 2
-set eco_name [dict get {1 eco 2 eco2} $eco_round]
+set eco_name [dict get {1 eco 2 eco2 4 eco4} $eco_round]
+# Names of the useful skew buffers: clkbuf_skew_N in round 1, clkbuf_skew4_N in round 4
+set skew_name [dict get {1 skew 2 skew 4 skew4} $eco_round]
 puts "ECO round $eco_round: $eco_source to ${eco_stage}_placed"
 read_stage $eco_source
 set block [ord::get_db_block]
@@ -203,7 +218,9 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 foreach {layer adjustment} {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-repair_design -slew_margin 10 -cap_margin 10
+if {$eco_round != 4} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 # Registers on port paths, as sign-off counts them (port_registers.tcl)
 source [file join [file dirname [info script]] port_registers.tcl]
@@ -216,10 +233,10 @@ puts "ECO: [dict size $port_registers] registers on port paths"
 # launch into them. A failing register off the port paths whose paths out keep at least 50 ps and
 # whose input keeps 40 ps of hold slack moves to a buffer of its own on its leaf, one buffer a leaf,
 # in two rounds so that a register freed by the first round can follow in the second. ECO round 2
-# leaves this out.
+# leaves this out; round 4 takes it again.
 set skew_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
 set skewed 0
-for {set round 1} {$round <= 2 && $eco_round == 1} {incr round} {
+for {set round 1} {$round <= 2 && $eco_round in {1 4}} {incr round} {
   set failing {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
       -slack_max 0.0 -corner slow] {
@@ -232,7 +249,7 @@ for {set round 1} {$round <= 2 && $eco_round == 1} {incr round} {
     if {![llength $clock_pin] || [get_property $pin slack_min] < 40.0} continue
     if {[dict exists $port_registers [get_full_name $inst]]} continue
     set leaf [get_nets -of_objects $clock_pin]
-    if {[string match clknet_skew_* [get_full_name $leaf]]} continue
+    if {[string match clknet_skew* [get_full_name $leaf]]} continue
     set out_slack 1e9
     foreach output [get_pins -of_objects $inst -filter "direction==output"] {
       set out_slack [expr {min($out_slack, [get_property $output slack_max])}]
@@ -242,7 +259,7 @@ for {set round 1} {$round <= 2 && $eco_round == 1} {incr round} {
   }
   dict for {leaf pins} $leaves {
     insert_buffer -buffer_cell $skew_cell -net [get_nets $leaf] -load_pins $pins \
-      -buffer_name clkbuf_skew_$skewed -net_name clknet_skew_$skewed
+      -buffer_name clkbuf_${skew_name}_$skewed -net_name clknet_${skew_name}_$skewed
     set branch [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
     $branch setSigType CLOCK
     puts "[$branch getName]: [llength $pins] registers of $leaf"
@@ -289,6 +306,121 @@ lassign [worst_port_offset $clock_pins $port_registers [clock_means]] offset pin
 puts [format "ECO: worst port register %.1f ps from the mean (%s at %s)" $offset $pin $corner]
 puts "ECO: $delayed leaves delayed"
 report_slack "port registers"
+
+# Late port registers: split buffers fed from above their leaf, and LVT clock buffers back to SLVT
+# Sign-off read nine port registers 59.4 ps late at SS on the layout of f341160, and so does
+# port_registers.tcl, with one, two or three corners loaded. The nine lie below clkbuf_eco2_0, a
+# buffer that round 2 split from leaf buffer clkbuf_leaf_106_clk_regs for the distant registers of
+# that leaf after its own port register reading (40.8 ps at worst), and that adds 35 ps; the third
+# round read only the registers below the buffers that it swapped. In round 4, every port register
+# over 45 ps late at any loaded corner has its split buffer fed from the net above its leaf buffer,
+# or else the LVT buffers on its clock path moved back to SLVT, nearest to the register first,
+# until it is within 45 ps. This comes before the setup repair, which then sees the earlier capture.
+proc lvt_clock_buffers {clock_pin} {
+  set buffers {}
+  set pin $clock_pin
+  for {set level 0} {$level < 12} {incr level} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {![llength $driver]} break
+    set cell [lindex [get_cells -of_objects [lindex $driver 0]] 0]
+    set ref [get_property $cell ref_name]
+    if {![regexp {^(BUF|ICG)} $ref]} break
+    if {[regexp {^(BUF.*)_ASAP7_75t_L$} $ref -> base]} {
+      lappend buffers [list $cell ${base}_ASAP7_75t_SL]
+    }
+    if {[string match ICG* $ref]} {
+      set pin [get_pins [get_full_name $cell]/CLK]
+    } else {
+      set pin [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+    }
+  }
+  return $buffers
+}
+set late_limit 45.0
+set late_swaps 0
+if {$eco_round == 4} {
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set means [clock_means]
+    set late {}
+    dict for {name flag} $port_registers {
+      set clock_pin [get_pins $name/CLK]
+      dict for {clock corners} [pin_arrivals $clock_pin] {
+        dict for {corner arrival} $corners {
+          if {[dict exists $means $clock $corner] && $arrival > [dict get $means $clock $corner] + $late_limit} {
+            dict set late $name $clock_pin
+          }
+        }
+      }
+    }
+    puts "ECO: pass $pass, [dict size $late] port registers over $late_limit ps late"
+    set count 0
+    set done {}
+    dict for {name clock_pin} $late {
+      # A split buffer of an earlier round (clkbuf_eco_N, clkbuf_eco2_N) hangs below a leaf buffer
+      # and adds one buffer's delay to its registers: it is fed from the net above the leaf instead
+      set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"] 0]
+      set split [sta::sta_to_db_inst [lindex [get_cells -of_objects $driver] 0]]
+      if {[regexp {^clkbuf_eco2?_[0-9]+$} [$split getName]] && ![dict exists $done [$split getName]]} {
+        set split_input [$split findITerm A]
+        set leaf [[[$split_input getNet] getFirstOutput] getInst]
+        set above [[$leaf findITerm A] getNet]
+        $split_input disconnect
+        $split_input connect $above
+        dict set done [$split getName] 1
+        puts "ECO: [$split getName] fed from [$above getName] above [$leaf getName] for $name"
+        incr count
+        continue
+      }
+      foreach entry [lvt_clock_buffers $clock_pin] {
+        lassign $entry cell target
+        set cell_name [get_full_name $cell]
+        if {[dict exists $done $cell_name]} break
+        replace_cell $cell [lindex [get_lib_cells */$target] 0]
+        dict set done $cell_name 1
+        puts "ECO: $cell_name to SLVT for $name"
+        incr count
+        break
+      }
+    }
+    incr late_swaps $count
+    if {$count == 0} break
+  }
+  lassign [worst_port_offset $clock_pins $port_registers [clock_means]] offset pin corner
+  puts [format "ECO: worst port register %.1f ps from the mean after %d clock changes (%s at %s)" \
+    $offset $late_swaps $pin $corner]
+  report_slack "late port registers"
+
+  # Placement estimates under the extracted wires
+  # Every net is first estimated from its placement, with the kit's wire figures (setRC.tcl) and
+  # the capacitance scaled to the extraction, and the SPEF is read over the estimates; the nets whose
+  # pins this round has changed so far get their estimates back, since their extracted wires no
+  # longer fit them. The repairs below then estimate each net that they create or change. This comes
+  # after every edit that the repairs do not track: with estimates in place, an edit outside a
+  # repair leaves its nets marked for estimation, and the next repair stops on them (EST-0104, seen
+  # on a first trial of this round with the estimates read before the threshold voltage swaps).
+  set_wire_rc -signal -resistance 3.23151E-02 -capacitance [expr {1.19 * 1.73323E-01}]
+  set_wire_rc -clock -resistance 5.13971E-02 -capacitance [expr {1.19 * 1.44549E-01}]
+  estimate_parasitics -placement
+  read_spef -corner slow $build/objects/$eco_source.spef
+  read_spef -corner fast $build/objects/$eco_source.spef
+  set estimated 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+      set sta_net [sta::find_net $name]
+      if {$sta_net eq "NULL" || $sta_net eq ""} {
+        error "net $name not found in the timing graph"
+      }
+      est::estimate_parasitic_net $sta_net
+      incr estimated
+    }
+  }
+  puts "ECO: $estimated nets with changed pins estimated from their placement"
+  report_slack "placement estimates under the extracted wires"
+  repair_design -slew_margin 10 -cap_margin 10
+  report_slack "design repair"
+}
 
 # Clock leaves with distant registers
 # A leaf buffer can be left with a few registers far from the rest of its cluster, and the slew

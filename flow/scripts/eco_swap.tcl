@@ -5,11 +5,19 @@
 # share one drawing, so a swap leaves every wire, pin and marker as it is, and the timing read here
 # on the second round's extracted wires is the timing of the result.
 #
-# Reads 8_eco2 with the SPEF that extract.tcl writes under ECO_ROUND=3, writes 8_eco3. Setup is read
+# Round 3 (ECO_ROUND unset or 3) reads 8_eco2 with the SPEF that extract.tcl writes under ECO_ROUND=3
+# and writes 8_eco3; round 5 (ECO_ROUND=5) does the same on the fourth round's routed result 8_eco4,
+# with the SPEF that extract.tcl writes under ECO_ROUND=5, and writes 8_eco5. Setup is read
 # at SS, hold at SS, TT and FF, in both modes at once: the scan enable is left free, as in eco.tcl.
 source [file join [file dirname [info script]] open.tcl]
 
-read_stage 8_eco2 {slow fast typical}
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 3}]
+if {$eco_round ni {3 5}} {
+  error "ECO_ROUND must be 3 or 5, not $eco_round"
+}
+set eco_source [dict get {3 8_eco2 5 8_eco4} $eco_round]
+set eco_stage [dict get {3 8_eco3 5 8_eco5} $eco_round]
+read_stage $eco_source {slow fast typical}
 set block [ord::get_db_block]
 set build $::env(DESIGN_BUILD)
 set reports $build/reports
@@ -25,7 +33,7 @@ foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
   [[ord::get_db_tech] findLayer $cut] setResistance $ohms
 }
 foreach corner {slow fast typical} {
-  read_spef -corner $corner $build/objects/8_eco2.spef
+  read_spef -corner $corner $build/objects/$eco_source.spef
 }
 
 # Targets: setup slack of 5 ps at SS and hold slack of 3 ps at every corner, against the extraction's
@@ -97,11 +105,11 @@ proc swap {sta_inst vt} {
   return $old
 }
 
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/8_eco3_electrical_start.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/${eco_stage}_electrical_start.rpt
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap} -digits 1 \
-  > $reports/8_eco3_setup_start.rpt
+  > $reports/${eco_stage}_setup_start.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap} -digits 1 \
-  > $reports/8_eco3_hold_start.rpt
+  > $reports/${eco_stage}_hold_start.rpt
 report_slack "start"
 
 # Data cells, in two passes: before the clock buffers' swaps and again after them, since delaying a
@@ -341,8 +349,8 @@ set pass 2
 data_swaps
 
 # Slew: a swapped cell that drives a net over the limit goes back to its first flavour
-report_check_types -max_slew -violators -digits 1 > $reports/8_eco3_slew.rpt
-set slew_file [open $reports/8_eco3_slew.rpt]
+report_check_types -max_slew -violators -digits 1 > $reports/${eco_stage}_slew.rpt
+set slew_file [open $reports/${eco_stage}_slew.rpt]
 set reverted 0
 foreach line [split [read $slew_file] "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
@@ -383,8 +391,8 @@ dict for {change count} $counts {
 }
 report_slack "end"
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap} -digits 1 \
-  > $reports/8_eco3_setup.rpt
+  > $reports/${eco_stage}_setup.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap} -digits 1 \
-  > $reports/8_eco3_hold.rpt
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/8_eco3_electrical.rpt
-write_stage 8_eco3
+  > $reports/${eco_stage}_hold.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/${eco_stage}_electrical.rpt
+write_stage $eco_stage
