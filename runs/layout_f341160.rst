@@ -125,6 +125,59 @@ the wire-load model. That change, with the placement estimate's wire
 capacitance raised to match the extraction, was then run as the fourth
 round (below).
 
+Whole sign-off run after three rounds
+-------------------------------------
+
+After the third round, fill, the GDS and the views, sign-off ran with
+``--record`` on ten threads (``signoff run ... --record``, 30 min), so
+that ``runs/signoff.csv`` held this layout's figures until the run after
+five rounds::
+
+    SIGNOFF FAIL savannah_ser (not signed off): 25 passed; failed: clocks, record; open: ir, slack, electrical; not applicable: frozen, antenna, levels, faults
+    fail setup/func/SS: -0.044549 ns (at least 0), u_match.last_written[13]$_SDFF_PN0_/QN to u_assign.lane_bucket[6][3]$_DFFE_PP_/D; 334 of 20260 endpoints miss, by 3.726 ns in all
+    fail port_skew/func/SS/clk: 0.059412 ns (at most 0.05), u_assign.unread_q[2][0]$_SDFF_PN0_/CLK at 0.3154, mean 0.256; 9 of 2917 port registers over
+    fail slew/func/SS: 25 pins over; worst _098707_/B 0.3476 ns (at most 0.32), _097002_/B 0.3475 ns (at most 0.32)
+    fail slew/func/FF: 35 pins over; worst _098707_/B 0.382 ns (at most 0.32), _097002_/B 0.3819 ns (at most 0.32)
+    fail drop/VDD: 2.6564 % (at most 2.4), 18.6 mV at clkbuf_u_bank_7_u_ram (149.85, 112.59)
+    fail drop/VSS: 3.287 % (at most 2.4), 23 mV at place20017 (10.638, 2.7)
+    fail pending/*: nothing fails under the pending row savannah_ser:record: remove the row
+    figures: ... synth_cells=57909 die_area_um2=19906 core_area_um2=19289 cell_area_um2=9589.8 wire_length_um=6.1984e+05 power_mw=114.4 period_ns=1 setup_slack_ns=-0.044549 hold_slack_ns=0.003034 timed_endpoints=41734 ...
+
+Hold met at every corner in both modes (+3.0 ps at FF), and the fabric
+clock kept +787.0 ps at SS. DRC, LVS, routing, equivalence (2 of 31,467
+compare points on 20,000 random cycles), the gate-level bench, power,
+crossings, constraints and the committed views' ``rebuilt`` check passed.
+The record row of the pending list is removed, since the run wrote its
+figures.
+
+The port registers' skew was not judged during the third round on
+sign-off's terms: the round kept a clock buffer swap only where every port
+register below it stayed within 50 ps of the mean on the flow's own
+extraction, and the largest such offset it logged was 43.0 ps; on
+sign-off's parasitics ``u_assign.unread_q[2][0]``, which the second round
+had read 40.8 ps from the mean, lies 59.4 ps from it.
+
+The project's own checks on the same layout, each in its own session
+beside the sign-off run:
+
+================================ ======================================
+Check                            Result
+================================ ======================================
+``scripts/check_targets.tcl``    PASS: insertion 338.8 ps at SS on
+                                 extracted wires (banks 286.1 ps), SLVT
+                                 25.6% (16,890 of 66,066 cells), pins,
+                                 layers, utilisation 52.47%
+``scripts/check_views.tcl``      FAIL: clock-to-output of
+                                 ``out_key[11]`` 3.11 ps at SS and
+                                 3.46 ps at FF from the layout's, bound
+                                 3.0 ps (``runs/views.rst``)
+``scripts/scan_shift_sim``       PASS: eight chains on the final netlist
+``scripts/x_check_sim``          PASS: 2,000 cycles after reset
+``scripts/ir_map.py``            FAIL: 4.11% on VSS and 3.32% on VDD at
+                                 1.25 times the workload, at 0 um east
+                                 and 25 um north (``runs/bump_phases.rst``)
+================================ ======================================
+
 Fourth ECO round
 ----------------
 
@@ -204,58 +257,6 @@ to LVT (of 28 evaluated)
 A second pass found nothing more. In all, 39 cells went from LVT and 36
 from RVT to SLVT, and three from SLVT to RVT.
 
-Whole sign-off run after three rounds
-------------------------------------
-
-After the third round, fill, the GDS and the views, sign-off ran with
-``--record`` on ten threads (``signoff run ... --record``, 30 min), so
-that ``runs/signoff.csv`` now holds this layout's figures::
-
-    SIGNOFF FAIL savannah_ser (not signed off): 25 passed; failed: clocks, record; open: ir, slack, electrical; not applicable: frozen, antenna, levels, faults
-    fail setup/func/SS: -0.044549 ns (at least 0), u_match.last_written[13]$_SDFF_PN0_/QN to u_assign.lane_bucket[6][3]$_DFFE_PP_/D; 334 of 20260 endpoints miss, by 3.726 ns in all
-    fail port_skew/func/SS/clk: 0.059412 ns (at most 0.05), u_assign.unread_q[2][0]$_SDFF_PN0_/CLK at 0.3154, mean 0.256; 9 of 2917 port registers over
-    fail slew/func/SS: 25 pins over; worst _098707_/B 0.3476 ns (at most 0.32), _097002_/B 0.3475 ns (at most 0.32)
-    fail slew/func/FF: 35 pins over; worst _098707_/B 0.382 ns (at most 0.32), _097002_/B 0.3819 ns (at most 0.32)
-    fail drop/VDD: 2.6564 % (at most 2.4), 18.6 mV at clkbuf_u_bank_7_u_ram (149.85, 112.59)
-    fail drop/VSS: 3.287 % (at most 2.4), 23 mV at place20017 (10.638, 2.7)
-    fail pending/*: nothing fails under the pending row savannah_ser:record: remove the row
-    figures: ... synth_cells=57909 die_area_um2=19906 core_area_um2=19289 cell_area_um2=9589.8 wire_length_um=6.1984e+05 power_mw=114.4 period_ns=1 setup_slack_ns=-0.044549 hold_slack_ns=0.003034 timed_endpoints=41734 ...
-
-Hold met at every corner in both modes (+3.0 ps at FF), and the fabric
-clock kept +787.0 ps at SS. DRC, LVS, routing, equivalence (2 of 31,467
-compare points on 20,000 random cycles), the gate-level bench, power,
-crossings, constraints and the committed views' ``rebuilt`` check passed.
-The record row of the pending list is removed, since the run wrote its
-figures.
-
-The port registers' skew was not judged during the third round on
-sign-off's terms: the round kept a clock buffer swap only where every port
-register below it stayed within 50 ps of the mean on the flow's own
-extraction, and the largest such offset it logged was 43.0 ps; on
-sign-off's parasitics ``u_assign.unread_q[2][0]``, which the second round
-had read 40.8 ps from the mean, lies 59.4 ps from it.
-
-The project's own checks on the same layout, each in its own session
-beside the sign-off run:
-
-================================ ======================================
-Check                            Result
-================================ ======================================
-``scripts/check_targets.tcl``    PASS: insertion 338.8 ps at SS on
-                                 extracted wires (banks 286.1 ps), SLVT
-                                 25.6% (16,890 of 66,066 cells), pins,
-                                 layers, utilisation 52.47%
-``scripts/check_views.tcl``      FAIL: clock-to-output of
-                                 ``out_key[11]`` 3.11 ps at SS and
-                                 3.46 ps at FF from the layout's, bound
-                                 3.0 ps (``runs/views.rst``)
-``scripts/scan_shift_sim``       PASS: eight chains on the final netlist
-``scripts/x_check_sim``          PASS: 2,000 cycles after reset
-``scripts/ir_map.py``            FAIL: 4.11% on VSS and 3.32% on VDD at
-                                 1.25 times the workload, at 0 um east
-                                 and 25 um north (``runs/bump_phases.rst``)
-================================ ======================================
-
 Whole sign-off run after five rounds
 ------------------------------------
 
@@ -306,3 +307,34 @@ Check                            Result
                                  1.25 times the workload, at 0 um east
                                  and 25 um north (``runs/bump_phases.rst``)
 ================================ ======================================
+
+Trial: launch registers one buffer earlier (not kept)
+-----------------------------------------------------
+
+After the fifth round, 41 of the 46 failing endpoints start at one
+register, ``u_assign.x_valid[1]``, a port register whose clock arrives at
+308.0 ps at SS, 52 ps after the mean, while its own input keeps 170.7 ps
+of setup slack (read in a scratch session on the final database). A trial
+script, on the fifth round's database with its wires extracted, moved each
+register that starts failing paths and keeps at least 60 ps at its input
+from its leaf buffer's net to the net that feeds that leaf buffer, and
+kept a move only where setup TNS gained, no setup WNS or hold WNS at FF
+was lost, and a port register stayed within 45 ps of the mean. The two
+nets of each move were timed from placement estimates scaled as in the
+fourth round. Three registers moved (``x_valid[1]``, ``waiting[2]`` and
+``last_written[1]``), and the trial read -8.2 ps and -25.0 ps of TNS at
+SS, with hold unchanged; ``u_flush.full_q[13]`` and ``full_q[2]``, with 12.6
+and 25.7 ps at their inputs, were left. Only the six clock nets were
+routed again (six passes, no marker left).
+
+Routed and extracted, the trial read -35.5 ps and -3.82 ns at SS, -18.4 ps
+of hold at FF, and one register clock pin at 161.5 ps of slew at SS. The
+leaf buffer ``clkbuf_leaf_103_clk_regs`` took 92.8 ps where it had taken
+about 34 ps: the trunk net above it, routed again with ``x_valid[1]`` on
+it, slowed every leaf buffer that it drives, which the placement estimate
+of that net did not show. The trial was not kept: the flow and the layout
+stay at the fifth round, whose final database, views and reports were
+written again from the fifth round's result after the trial, and the trial's
+script is not part of the tree. Clocking ``x_valid[1]`` earlier is still
+the change with the most gain, but through a buffer of its own on the
+trunk net rather than a bare pin on it.

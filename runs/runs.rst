@@ -699,3 +699,13 @@ counts the detailed router's markers.
      - sign-off DRC, LVS, routing pass
      - 9,610.4
      - ``layout_f341160.rst``
+   * - trial: launch registers one buffer earlier (not kept)
+     - f341160, fifth ECO round's result
+     - three registers moved from their leaf nets to the trunk nets above, six clock nets routed again
+     - -8.2 (placed estimate); -35.5 (routed, extracted)
+     - -0.03; -3.82
+     - -18.4 at FF (routed)
+     - 
+     - 0
+     - 
+     - ``layout_f341160.rst``

@@ -84,7 +84,12 @@ the banks' power are estimates.
   rest; it met setup placed (+6.4 ps) and read -33.3 ps once routed, a
   loss of 39.7 ps against 66.5 ps and 58.9 ps in the first two rounds.
   The fifth round, threshold voltages only, took it to -22.2 ps
-  (`runs/layout_f341160.rst`). The pending list holds the item.
+  (`runs/layout_f341160.rst`). 41 of the 46 endpoints start at
+  `u_assign.x_valid[1]`, clocked 52 ps after the mean with 170.7 ps to
+  spare at its input; a trial that hung it and two other registers on the
+  net above their leaf buffers read -8.2 ps placed and -35.5 ps routed,
+  since the rerouted trunk net slowed the leaf buffers below it, and was
+  not kept. The pending list holds the item.
 - Static drop at the worst phase of the bump array, on the layout of
   f341160: 3.29% on VSS at the workload's power against 2.4%, at 0 um east
   and 25 um north of the outline's centre, with M8 and M9 at the deck's
