@@ -283,7 +283,8 @@ stayed within 50 ps, and the largest offset it logged for a kept swap was
 40.5 ps; which register sign-off read at 48.1 ps, and why, was not
 traced. Hold is met at every corner in both modes (+1.5 ps at FF,
 +9.0 ps at TT, +16.6 ps at SS), the fabric clock keeps +786.9 ps at SS,
-and DRC, LVS, routing, equivalence, the gate-level bench, power,
+and DRC, LVS, routing, equivalence (1 of 31,467 compare points on 20,000
+random cycles rather than a proof), the gate-level bench, power,
 crossings, constraints and the committed views' ``rebuilt`` check pass.
 The drop at each phase is in ``bump_phases.rst``.
 

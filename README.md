@@ -70,7 +70,7 @@ the banks' power are estimates.
 | signal layers | M1 to M7; M8 and M9 supply only | no signal above M7 | `scripts/check_targets.tcl` and sign-off `routing` on the layout of f341160 |
 | routing, DRC, LVS | no overflow, no DRC, clean LVS | sign-off's routing, DRC and LVS pass; detailed routing and the three ECO routes ended with no router marker | whole sign-off run of the layout of f341160, `runs/layout_f341160.rst` |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all eight written; LEF and models committed in `views/` and equal to the rebuilt ones; read-back fails on the clock-to-output of `out_key[11]` (3.13 ps at SS, 3.47 ps at FF, against 3.0) | `make views`, sign-off `rebuilt` in the whole run, `scripts/check_views.tcl` on the layout of f341160 |
-| equivalence | final netlist equal to the RTL | final netlist equal to the synthesised one and to the RTL (2 of 31,467 compare points on 20,000 random cycles) | whole sign-off run of the layout of f341160 (`equiv`, `rtl`) |
+| equivalence | final netlist equal to the RTL | final netlist equal to the synthesised one and to the RTL (1 of 31,467 compare points, `u_flush.warp_bucket[4]`, on 20,000 random cycles rather than a proof) | whole sign-off run of the layout of f341160 (`equiv`, `rtl`) |
 | gate-level simulation | the bench on both netlists | passes on the synthesised and final netlists; scan shift through all eight chains passes on the final netlist | whole sign-off run of the layout of f341160 (`gatesim`), `scripts/scan_shift_sim` |
 | port budgets, uncertainty, derates | as specified | sign-off's `sdc`, `constrained` and `exceptions` pass; the port registers' clock arrival lies within 48.1 ps of the mean against 50 ps (`clocks`) | whole sign-off run of the layout of f341160; `signoff --early` in CI |
 | crossings, structure | every crossing listed; no unread input | pass | whole sign-off run of the layout of f341160 |
