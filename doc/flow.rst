@@ -28,6 +28,17 @@ slew, setup and hold
 detailed route of the second round's nets             ``flow/scripts/eco_route.tcl``                 ``8_eco2.odb``
 third ECO round, threshold voltages only              ``flow/scripts/extract.tcl``,                  ``8_eco3.odb``
                                                       ``flow/scripts/eco_swap.tcl``
+fourth ECO round (``ECO_ROUND=4``): new nets timed    ``flow/scripts/extract.tcl``,                  ``8_eco4_placed.odb``
+from placement estimates under the SPEF, late port    ``flow/scripts/eco.tcl``
+registers, setup and hold
+detailed route of the fourth round's nets             ``flow/scripts/eco_route.tcl``                 ``8_eco4.odb``
+fifth ECO round, threshold voltages only              ``flow/scripts/extract.tcl``,                  ``8_eco5.odb``
+                                                      ``flow/scripts/eco_swap.tcl``
+sixth ECO round: late launch registers on clock       ``flow/scripts/extract.tcl``,                  ``8_eco6_placed.odb``
+buffers of their own, fed from the trunk              ``flow/scripts/eco_launch.tcl``
+detailed route of the sixth round's nets              ``flow/scripts/eco_route.tcl``                 ``8_eco6.odb``
+seventh ECO round, threshold voltages only            ``flow/scripts/extract.tcl``,                  ``8_eco7.odb``
+                                                      ``flow/scripts/eco_swap.tcl``
 fill, GDS, netlist, picture                           ``flow/scripts/finish.tcl``,                   ``final.odb``,
                                                       ``flow/scripts/layout_picture.py``             ``final.gds``
 hand-off views                                        ``flow/scripts/views.tcl``                     ``views/``

@@ -280,8 +280,8 @@ What stays open
 ---------------
 
 - The committed views are those of the layout of the RTL of f341160
-  after five ECO rounds, whose whole sign-off run failed: setup at SS in
-  ``func`` misses by 22.2 ps at 46 of 20,260 endpoints (from
+  after seven ECO rounds, which is not signed off: setup at SS in
+  ``func`` misses by 11.9 ps at 17 of 20,260 endpoints (from
   ``u_assign.x_valid[1]`` into ``u_flush.full_q[7]``), and the drop
   misses at four phases of the bump array. A new layout replaces the
   views.

@@ -1,7 +1,7 @@
 # Back half of the physical flow of savannah_ser, from the placed design to the hand-off views
 backend_saved_goal := $(.DEFAULT_GOAL)
 
-.PHONY: stitch cts route eco eco2 eco3 eco4 eco5 finish views commit-views check-views integration-figures check-floorplan check-targets scan-shift x-check ir-map check-cases
+.PHONY: stitch cts route eco eco2 eco3 eco4 eco5 eco6 eco7 finish views commit-views check-views integration-figures check-floorplan check-targets scan-shift x-check ir-map check-cases
 
 # Scan chains by location
 $(eval $(call flow_stamp,stitch,$(FLOW_BUILD)/5_place.odb flow/scripts/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/5_place.odb))
@@ -82,8 +82,29 @@ $(FLOW_BUILD)/8_eco5.odb: $(FLOW_BUILD)/inputs/eco5.sha256
 	ECO_ROUND=5 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_extract5.log flow/scripts/extract.tcl
 	ECO_ROUND=5 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_eco5.log flow/scripts/eco_swap.tcl
 
+# Sixth round on the fifth round's result with its wires extracted: registers that launch failing
+# paths, clocked late, get a clock buffer of their own on the net above their leaf buffer; only the
+# changed clock nets and those over the new buffers are routed again
+$(eval $(call flow_stamp,eco6,$(FLOW_BUILD)/8_eco5.odb flow/scripts/extract.tcl flow/scripts/eco_launch.tcl flow/scripts/port_registers.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco5.odb))
+$(FLOW_BUILD)/8_eco6_placed.odb: $(FLOW_BUILD)/inputs/eco6.sha256
+	ECO_ROUND=6 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_extract6.log flow/scripts/extract.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_eco6.log flow/scripts/eco_launch.tcl
+
+$(eval $(call flow_stamp,eco6_route,$(FLOW_BUILD)/8_eco5.odb $(FLOW_BUILD)/8_eco6_placed.odb flow/scripts/eco_route.tcl $(FLOW_COMMON),$(FLOW_BUILD)/8_eco6_placed.odb))
+eco6: $(FLOW_BUILD)/8_eco6.odb
+$(FLOW_BUILD)/8_eco6.odb: $(FLOW_BUILD)/inputs/eco6_route.sha256
+	ECO_ROUND=6 $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) -log $(FLOW_LOGS)/8_eco6_route.log \
+		flow/scripts/eco_route.tcl
+
+# Seventh round, threshold voltages only, on the sixth round's routed result with its wires extracted
+$(eval $(call flow_stamp,eco7,$(FLOW_BUILD)/8_eco6.odb flow/scripts/extract.tcl flow/scripts/eco_swap.tcl flow/scripts/port_registers.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco6.odb))
+eco7: $(FLOW_BUILD)/8_eco7.odb
+$(FLOW_BUILD)/8_eco7.odb: $(FLOW_BUILD)/inputs/eco7.sha256
+	ECO_ROUND=7 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_extract7.log flow/scripts/extract.tcl
+	ECO_ROUND=7 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/8_eco7.log flow/scripts/eco_swap.tcl
+
 # Fill, database, DEF, netlist, GDS and picture
-$(eval $(call flow_stamp,finish,$(FLOW_BUILD)/8_eco5.odb flow/scripts/finish.tcl flow/scripts/layout_picture.py $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco5.odb))
+$(eval $(call flow_stamp,finish,$(FLOW_BUILD)/8_eco7.odb flow/scripts/finish.tcl flow/scripts/layout_picture.py $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/8_eco7.odb))
 finish: $(FLOW_BUILD)/final.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/inputs/finish.sha256
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/9_finish.log flow/scripts/finish.tcl

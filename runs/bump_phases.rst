@@ -138,3 +138,15 @@ same layout after three ECO rounds by 0.01 point at most. ``scripts/ir_map.py``
 on the whole run's voltage files reads 23.24 mV (3.32%) on VDD and
 28.79 mV (4.11%) on VSS at 1.25 times, with means of 6.54 and 6.83 mV;
 the maps in ``runs/`` are those of this layout at that phase.
+
+After seven ECO rounds
+----------------------
+
+The sixth and seventh rounds added two clock buffers and changed six
+cells' threshold voltage. The same eight runs on that layout (the worst
+phase in the whole sign-off run, the other seven each in a run of their
+own, one thread each) give every figure of the table above again to the
+hundredth of a point: 3.29% on VSS and 2.66% on VDD at the worst phase at
+the workload's power, 4.11% and 3.32% at 1.25 times, and four phases over
+2.4%. ``scripts/ir_map.py`` reads the same worst points, and the maps in
+``runs/`` are drawn again from this layout.

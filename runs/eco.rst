@@ -515,7 +515,7 @@ run did this, each for a reason that the stage before it cannot see:
   extracted result of round 2 from -16.5 ps to -11.4 ps. A fourth round
   with cells would need another route.
 
-On the layout of f341160 two more rounds follow (``layout_f341160.rst``):
+On the layout of f341160 four more rounds follow (``layout_f341160.rst``):
 
 - Round 4 (``eco.tcl`` with ``ECO_ROUND=4``) works on round 3's extracted
   result. It times the nets that it creates or changes from placement
@@ -525,6 +525,15 @@ On the layout of f341160 two more rounds follow (``layout_f341160.rst``):
   lay 59.4 ps late, from above its leaf.
 - Round 5 (``eco_swap.tcl`` with ``ECO_ROUND=5``) is round 3 again on
   round 4's extracted route: threshold voltages only.
+- Round 6 (``eco_launch.tcl``) works on round 5's extracted route, where
+  41 of the 46 failing endpoints started at one late register
+  (``u_assign.x_valid[1]``). It gives such registers a clock buffer of
+  their own on the trunk net above their leaf, so that they launch
+  earlier, and routes only the changed clock nets.
+- Round 7 (``eco_swap.tcl`` with ``ECO_ROUND=7``) swaps threshold
+  voltages on round 6's extracted route.
+
+The routes of rounds 4 and 6 also ended with no marker.
 
 Each route now runs clean (0 markers in both rounds), each attempt in a
 session of its own (``closure.rst``).

@@ -338,4 +338,114 @@ stay at the fifth round, whose final database, views and reports were
 written again from the fifth round's result after the trial, and the trial's
 script is not part of the tree. Clocking ``x_valid[1]`` earlier is still
 the change with the most gain, but through a buffer of its own on the
-trunk net rather than a bare pin on it.
+trunk net rather than a bare pin on it, which the sixth round does.
+
+Sixth ECO round
+---------------
+
+``flow/scripts/eco_launch.tcl`` on the fifth round's result with its wires
+extracted (``8_eco6.log``, four threads, 8 min). Each register that starts
+failing paths and keeps at least 60 ps of setup at its input is taken off
+its leaf and driven by a BUFx4f of its own, whose input hangs on the trunk
+net above the leaf buffer. A buffer stands where it gains at least 3 ps on
+the register's own worst path and 0.5 ps of TNS, loses no WNS, keeps hold
+at FF, and keeps a port register within 45 ps of the mean. The changed
+nets are timed from placement estimates scaled as in the fourth round.
+
+Why the buffer. In the trial above, the trunk net ``clknet_4_15`` with a
+register pin on it was routed again on M2 to M4 (112 of its 122 um,
+against 30 of 91 um before). A scratch global route of the round's placed
+database gave that net the same guides with the constraints read and
+without them, so reading the SDC in the route session does not keep a
+changed trunk on M5 to M7. The buffer keeps the trunk a net of buffers,
+and beside the leaf buffer it adds no branch to the trunk.
+
+Two buffers stand, for ``u_assign.x_valid[1]`` (on ``clknet_4_15``) and
+``u_assign.x_valid[2]`` (on ``clknet_4_13``). ``waiting[2]`` and
+``last_written[1]`` were tried and undone (TNS lost, or gained by
+0.2 ps only), and
+``u_flush.full_q[2]`` and ``full_q[13]`` keep too little at their inputs.
+After an undone trial the two nets stay on placement estimates, which read
+about 60 ps of TNS worse than their extraction, so the later figures in
+the log drift.
+
+============================================ ========================= ============
+Step                                         Setup at SS               Hold at FF
+============================================ ========================= ============
+start, fifth round extracted                 -22.2 ps, -0.32 ns        +5.9 ps
+placed, two buffers (estimate)               -8.3 ps, -0.09 ns         +5.9 ps
+routed and extracted                         -12.1 ps, 18 endpoints    +3.3 ps
+============================================ ========================= ============
+
+The route (``eco_route.tcl`` with ``ECO_ROUND=6``, twelve threads) routed
+14 nets again, the six changed clock nets and eight over the new buffers,
+in 28 min beside a sign-off run, and ended with no marker. ``clknet_4_15``
+now lies 51 of its 96 um on M5 and M6, and ``clknet_4_13`` 24 of 75 um
+(68 of 71 um before). On the routed wires the trunk driver's output to
+``clkbuf_launch_0``'s output takes 38.8 ps at SS (late), and
+``x_valid[1]`` is clocked at 301.6 ps, against 308.0 ps before: the trunk
+wire to the buffer gives back most of the leaf buffer's delay that the
+round set out to save. The rest of the gain is at the capture side.
+
+A first run placed each buffer at its register. It routed the trunk
+``clknet_4_15`` 81 of 103 um on M2 to M4, read -13.6 ps at 24 endpoints
+routed, and a sign-off run of that layout (without ``--record``) failed
+``clocks``: 39 port registers below the slowed leaves lay over 50 ps from
+the mean, the worst 53.6 ps (``u_assign.wptr_q[3][2]``). The flow's port
+register measure on the kept round reads 47.1 ps at worst
+(``u_assign.unread_q[0][0]``).
+
+Seventh ECO round
+-----------------
+
+``eco_swap.tcl`` with ``ECO_ROUND=7`` on the sixth round's route,
+extracted (14 min on four threads after a 3 min extraction): five data
+cells to SLVT and one clock leaf buffer (``clkbuf_leaf_103_clk_regs``) to
+LVT, of 17 clock buffers evaluated. Setup at SS went from -12.1 ps at 18
+endpoints to -11.9 ps at 17, and hold at FF stayed at +3.3 ps. The flow's
+final report reads -11.9 ps and -88.1 ps of TNS at SS, +3.3 ps of hold at
+FF, and no clock pin over 58 ps of slew (52.1 ps at worst).
+
+Whole sign-off run after seven rounds
+-------------------------------------
+
+After the seventh round, fill, the GDS and the views, sign-off ran with
+``--record`` on ten threads (36 min, beside the project's own checks), so
+that ``runs/signoff.csv`` holds this layout's figures::
+
+    SIGNOFF OPEN savannah_ser (not signed off): 27 passed; open: ir, slack; not applicable: frozen, antenna, levels, faults, record
+    fail setup/func/SS: -0.011914 ns (at least 0), u_assign.x_valid[1]$_SDFF_PN0_/QN to u_flush.full_q[7]$_SDFF_PN0_/D; 17 of 20260 endpoints miss, by 0.08812 ns in all
+    fail drop/VDD: 2.6567 % (at most 2.4), 18.6 mV at clkbuf_u_bank_7_u_ram (149.85, 112.59)
+    fail drop/VSS: 3.2901 % (at most 2.4), 23 mV at place20017 (10.638, 2.7)
+    figures: ... cell_area_um2=9610.6 wire_length_um=6.2035e+05 power_mw=114.5 period_ns=1 setup_slack_ns=-0.011914 hold_slack_ns=0.001553 ...
+
+Setup at SS misses by 11.9 ps at 17 endpoints (-0.09 ns), against
+22.2 ps at 46 after five rounds. The port registers lie within 47.0 ps
+of the mean clock arrival (``port_skew_ns``), which the flow's own
+measure read as 47.1 ps. Hold is met at every corner in both modes
+(+1.6 ps at FF, +9.0 ps at TT, +16.6 ps at SS), and clocks, electrical,
+DRC, LVS, routing, equivalence (1 of 31,467 compare points,
+``u_flush.warp_bucket[4]``, on 20,000 random cycles rather than a proof),
+the gate-level bench, power, crossings, constraints and the committed
+views' ``rebuilt`` check pass. The drop is that of the five-round layout
+to 0.01 point.
+
+The project's own checks on the same layout:
+
+================================ ======================================
+Check                            Result
+================================ ======================================
+``scripts/check_targets.tcl``    PASS: insertion 332.3 ps at SS on
+                                 extracted wires (banks 286.1 ps), SLVT
+                                 25.6% (16,998 of 66,322 cells), pins,
+                                 layers, utilisation 52.47%
+``scripts/check_views.tcl``      FAIL: clock-to-output of
+                                 ``out_key[11]`` 3.13 ps at SS and
+                                 3.47 ps at FF from the layout's, bound
+                                 3.0 ps (``runs/views.rst``)
+``scripts/scan_shift_sim``       PASS: eight chains on the final netlist
+``scripts/x_check_sim``          PASS: 2,000 cycles after reset
+``scripts/ir_map.py``            FAIL: 4.11% on VSS and 3.32% on VDD at
+                                 1.25 times the workload, at 0 um east
+                                 and 25 um north (``runs/bump_phases.rst``)
+================================ ======================================

@@ -709,3 +709,33 @@ counts the detailed router's markers.
      - 0
      - 
      - ``layout_f341160.rst``
+   * - sixth ECO round, buffers at their registers (replaced)
+     - f341160, fifth ECO round's result
+     - two launch registers on clock buffers of their own at the registers, fed from the trunk; routed; threshold voltage round; sign-off without ``--record`` (clocks fail: port register 53.6 ps from the mean)
+     - -7.0 (placed estimate); -13.6 at 24 endpoints (routed, extracted); -13.6 at 22 endpoints after a threshold voltage round (sign-off)
+     - -0.08; -0.11
+     - +3.3 at FF
+     - 
+     - 0
+     - 
+     - ``layout_f341160.rst``
+   * - sixth and seventh ECO rounds
+     - f341160, flow of this record's commit
+     - sixth round (launch buffers beside the leaf buffers), placed and routed; seventh, threshold voltages only
+     - -8.3 (round 6, placed estimate); -12.1 at 18 endpoints (round 6, routed, extracted); -11.9 at 17 endpoints (round 7)
+     - -0.09; -0.09
+     - +3.3 at FF (round 7)
+     - 
+     - 0 (round 6 route)
+     - 
+     - ``layout_f341160.rst``
+   * - whole sign-off run of the seventh ECO round's layout
+     - f341160, flow of this record's commit
+     - fill, views, sign-off with ``--record`` (OPEN, 27 checks pass; slack and ir open)
+     - -11.9 (sign-off, 17 endpoints)
+     - -0.09
+     - +1.6 (sign-off)
+     - 
+     - sign-off DRC, LVS, routing pass
+     - 9,610.6
+     - ``layout_f341160.rst``

@@ -169,3 +169,21 @@ pass as before; the same two clock-to-output figures lie past the bound::
 The LEF equals the one committed before; both models are committed under
 ``views/``, and sign-off's ``rebuilt`` check passed on them in the whole
 run (3 of 3).
+
+Views of the f341160 layout after seven ECO rounds
+--------------------------------------------------
+
+``flow/scripts/views.tcl`` ran again on the final database after the
+seventh ECO round (one session a view, four threads), and
+``scripts/check_views.tcl`` after it beside the whole sign-off run. The
+two launch buffers of the sixth round sit inside the block and change no
+port path, and the read-back gives the same figures as after five rounds::
+
+    FAIL slow clock-to-output: 1214 figures of 607 ports, worst difference 3.13 ps (out_key[11] rise against clk rise), bound 3.0 ps, 2 wrong, 0 through a bank
+    FAIL fast clock-to-output: 1214 figures of 607 ports, worst difference 3.47 ps (out_key[11] fall against clk rise), bound 3.0 ps, 2 wrong, 0 through a bank
+    NOT COMPARED slow: earliest clock-to-output, which the model does not carry; the layout's is up to 25.1 ps earlier (out_beat[1] fall)
+    NOT COMPARED fast: earliest clock-to-output, which the model does not carry; the layout's is up to 12.9 ps earlier (out_record[44] rise)
+
+The LEF equals the one committed before; both models are committed under
+``views/``, and sign-off's ``rebuilt`` check passed on them in the whole
+run (3 of 3).

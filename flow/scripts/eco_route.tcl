@@ -1,12 +1,13 @@
 # Detailed route of the ECO's changed nets
 # Round 1 (ECO_ROUND unset or 1) routes 8_eco_placed against 7_route and writes 8_eco; round 2
 # (ECO_ROUND=2) routes 8_eco2_placed against 8_eco and writes 8_eco2; round 4 (ECO_ROUND=4) routes
-# 8_eco4_placed against 8_eco3 and writes 8_eco4.
+# 8_eco4_placed against 8_eco3 and writes 8_eco4; round 6 (ECO_ROUND=6) routes 8_eco6_placed against
+# 8_eco5 and writes 8_eco6.
 source [file join [file dirname [info script]] open.tcl]
 
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_source [dict get {1 7_route 2 8_eco 4 8_eco3} $eco_round]
-set eco_stage [dict get {1 8_eco 2 8_eco2 4 8_eco4} $eco_round]
+set eco_source [dict get {1 7_route 2 8_eco 4 8_eco3 6 8_eco5} $eco_round]
+set eco_stage [dict get {1 8_eco 2 8_eco2 4 8_eco4 6 8_eco6} $eco_round]
 set reports $::env(DESIGN_BUILD)/reports
 
 # Sessions of the route

@@ -7,16 +7,17 @@
 #
 # Round 3 (ECO_ROUND unset or 3) reads 8_eco2 with the SPEF that extract.tcl writes under ECO_ROUND=3
 # and writes 8_eco3; round 5 (ECO_ROUND=5) does the same on the fourth round's routed result 8_eco4,
-# with the SPEF that extract.tcl writes under ECO_ROUND=5, and writes 8_eco5. Setup is read
+# with the SPEF that extract.tcl writes under ECO_ROUND=5, and writes 8_eco5; round 7 (ECO_ROUND=7)
+# reads the sixth round's routed result 8_eco6 and writes 8_eco7. Setup is read
 # at SS, hold at SS, TT and FF, in both modes at once: the scan enable is left free, as in eco.tcl.
 source [file join [file dirname [info script]] open.tcl]
 
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 3}]
-if {$eco_round ni {3 5}} {
-  error "ECO_ROUND must be 3 or 5, not $eco_round"
+if {$eco_round ni {3 5 7}} {
+  error "ECO_ROUND must be 3, 5 or 7, not $eco_round"
 }
-set eco_source [dict get {3 8_eco2 5 8_eco4} $eco_round]
-set eco_stage [dict get {3 8_eco3 5 8_eco5} $eco_round]
+set eco_source [dict get {3 8_eco2 5 8_eco4 7 8_eco6} $eco_round]
+set eco_stage [dict get {3 8_eco3 5 8_eco5 7 8_eco7} $eco_round]
 read_stage $eco_source {slow fast typical}
 set block [ord::get_db_block]
 set build $::env(DESIGN_BUILD)

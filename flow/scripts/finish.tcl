@@ -1,7 +1,7 @@
 # Fill and the final files of savannah_ser
 source [file join [file dirname [info script]] open.tcl]
 
-read_stage 8_eco5
+read_stage 8_eco7
 set build $::env(DESIGN_BUILD)
 set platform $::env(ASAP7_DIR)
 set flow_home [file normalize $platform/../..]
@@ -20,9 +20,9 @@ if {![design_is_routed -verbose]} {
   error "nets left unrouted"
 }
 check_antennas -report_file $reports/final_antennas.rpt
-# Markers of the last detailed route, that of the fourth ECO round
+# Markers of the last detailed route, that of the sixth ECO round
 set markers 0
-set drc [open $reports/8_eco4_drc_final.rpt]
+set drc [open $reports/8_eco6_drc_final.rpt]
 foreach line [split [read $drc] "\n"] {
   if {[string match "violation type:*" [string trim $line]]} {
     incr markers
